@@ -1,0 +1,303 @@
+Monarda-NWP interface specification
+===================================
+
+Monarda-NWP takes NVMe write commands from the host front end, holds their data in a 64 KB staging buffer, forwards each command to the remote target as a capsule through the fabric transport engine, and posts NVMe completions back to the host. Plain writes complete as soon as their data is buffered. FUA writes and fused compare-and-write pairs complete when the target answers. This document gives everything that can be seen at the ports and registers, and is written so that a testbench can be built from it alone.
+
+All multi-byte fields are little-endian: byte 0 of a data word is bits 7:0. "Dword n" of a 64-byte entry is bits 32n+31:32n. Every AXI4-Stream port transfers a beat in a cycle where both valid and ready are high (the accepting handshake). Valid never depends on ready. A beat offered with valid high is held, unchanged, until it is accepted, except when the block enters reset.
+
+Clocks and resets
+-----------------
+
+========== ========= ===========================================================
+Port       Direction Description
+========== ========= ===========================================================
+clk        in        core clock, 1.05 GHz (952 ps)
+rst_n      in        core reset, active low, asynchronous assertion
+ring_clk   in        register ring clock, 100 MHz, asynchronous to ``clk``
+ring_rst_n in        ring reset, active low, asynchronous assertion
+========== ========= ===========================================================
+
+Every port except ``ring_*`` belongs to ``clk``. Both resets may be asserted asynchronously and must be held for at least four cycles of their own clock, with that clock running. The release is synchronized inside the block.
+
+Host side
+---------
+
+Submissions
+~~~~~~~~~~~
+
+=================== ========= ==================================================
+Port                Direction Description
+=================== ========= ==================================================
+host_sq_tvalid      in        a submission entry is offered
+host_sq_tready      out       the block accepts it
+host_sq_tdata[511]  in        the 64-byte NVMe submission entry
+host_sq_tuser[6:0]  in        queue number (submission queue = completion queue)
+=================== ========= ==================================================
+
+One 64-byte submission entry is taken a beat. The fields read by the block are:
+
+=========================== ============ =======================================
+Field                       Bits         Use
+=========================== ============ =======================================
+opcode                      7:0          01h write, 05h compare
+FUSE                        9:8          00b plain, 01b first half, 10b second
+CID                         31:16        returned in the completion
+NSID                        63:32        looked up in the namespace table
+SLBA                        383:320      starting LBA
+NLB                         399:384      number of 512-byte LBAs, minus one
+FUA                         414          force unit access
+=========================== ============ =======================================
+
+Other fields are ignored. The LBA size is 512 bytes. A command carries (NLB + 1) x 16 data beats on the write data port.
+
+The front end offers a submission only after it has rung that queue's SQ tail doorbell for it. Accepted entries enter a four-entry queue inside the block and are taken from it in order. The entry at its head waits while its SQ is empty by the block's own count (SQ head equals SQ tail), while its queue already holds its slot limit of commands (see CONTROL), and while no command slot is free. ``host_sq_tready`` falls when the four-entry queue is full, so an accepted handshake says only that the entry is inside the block. The head entry's wait also covers the race between a doorbell and its submission on the two ports. When an entry of a queue number below ``NUM_QP`` leaves the queue it advances that queue's SQ head by one, and it is handled by the first rule below that applies.
+
+======= ========================================= ============================= ==========
+Order   Condition                                  Outcome                       Status
+======= ========================================= ============================= ==========
+1       queue number >= NUM_QP                     dropped, data drained,        none
+                                                   DROP_SQ counted
+2       FUSE = 11b, a write with FUSE = 01b, a     error completion, data        0002h
+        compare without FUSE = 01b, or any other   drained
+        opcode
+3       FUSE = 10b with no first half waiting      error completion, data        000Ah
+                                                   drained
+4       NSID not in the namespace table            error completion, data        000Bh
+                                                   drained
+5       NLB > 63 (over 32 KB)                      error completion, data        0002h
+                                                   drained
+6       namespace fenced                           error completion, data        4082h
+                                                   drained
+7       otherwise                                  takes a command slot
+======= ========================================= ============================= ==========
+
+The status column is the 15-bit status field of the completion (bits 31:17 of dword 3), written as (DNR << 14) | (SCT << 8) | SC. The queue-number rule drops the entry without a completion because no completion queue exists for it, and it does not touch any queue state.
+
+Fused pairs. The two halves of a fused compare-and-write pair must arrive on consecutive accepted beats of one queue: a compare with FUSE = 01b, then a write with FUSE = 10b. The block holds a first half until the next beat arrives. If that beat is its partner (same queue, FUSE = 10b, opcode 01h) both take slots. Otherwise the first half completes with status 000Ah (command aborted due to missing fused command) and its data is drained, and the new beat is then handled by the table above. A first half that fails rules 4 to 6 completes with its own status at once, and its partner then meets rule 3. A first half that passes them but whose partner fails them completes with 000Ah, and the partner with its own status. The write half of a pair is not held to the slot limit, so that a pair can pass with SLOT_LIMIT = 1. If two table entries hold the same NSID, the lower entry is used. Both halves of a pair are checked against the namespace and length rules separately. The front end must offer the entry after a first half without waiting for anything of the block: the first half's data is not taken until that entry has arrived, so a first half left alone holds up all later write data.
+
+Write data
+~~~~~~~~~~
+
+=================== ========= ==================================================
+Port                Direction Description
+=================== ========= ==================================================
+host_wd_tvalid      in        a data beat is offered
+host_wd_tready      out       the block accepts it
+host_wd_tdata[255]  in        32 bytes of write data
+host_wd_tlast       in        last beat of a command's data
+=================== ========= ==================================================
+
+Data follows the order of accepted submissions, including dropped and rejected ones, with ``host_wd_tlast`` on each command's last beat. The block keeps ``host_wd_tready`` low while the next command's submission has not been accepted yet, while no 512-byte block of the staging buffer is free at a block boundary, and for one cycle when its write meets a buffer read in the same bank. A command whose beat count differs from (NLB + 1) x 16 completes with status 0004h (data transfer error), is not forwarded, and its excess beats are drained up to ``tlast``. This status takes precedence over the fence status below. The data of dropped and rejected commands is accepted and discarded up to ``tlast``.
+
+When the last beat of a command that took a slot is accepted, the namespace's fence bit is read again. If the namespace has been fenced meanwhile, the command completes with status 4082h and is not forwarded. Otherwise a plain write completes with success status 0000h, and FUA writes and fused pairs wait for the target. A fused pair is judged at the last beat of its write half: if its namespace is fenced, or either half had a length mismatch, both halves complete with that status (4082h, else 0004h), compare first, and the pair is not forwarded.
+
+Completions
+~~~~~~~~~~~
+
+=================== ========= ==================================================
+Port                Direction Description
+=================== ========= ==================================================
+host_cq_tvalid      out       one or two completion entries are offered
+host_cq_tready      in        the front end accepts them
+host_cq_tdata[255]  out       lane 0 in bits 127:0, lane 1 in bits 255:128
+host_cq_tkeep[1:0]  out       01b lane 0 only, 11b both lanes
+host_cq_tuser[29:0] out       lane 0 in bits 14:0, lane 1 in bits 29:15
+=================== ========= ==================================================
+
+Each lane carries a 16-byte NVMe completion entry:
+
+=========== ============== ======================================================
+Dword       Bits           Content
+=========== ============== ======================================================
+0, 1        63:0           zero
+2           79:64          SQ head of the queue after the entries taken so far
+2           95:80          SQ identifier (the queue number)
+3           111:96         CID of the command
+3           112            phase tag
+3           127:113        status field
+=========== ============== ======================================================
+
+A lane's ``tuser`` holds the queue number in bits 6:0 and the CQ slot (the entry index in the completion queue) in bits 14:7. The front end writes each lane's entry to that queue's CQ at that slot. Lane 1 is used only together with lane 0.
+
+Each queue's CQ has the size set in CONTROL. A completion is posted only when its CQ has a free entry, that is when CQ tail + 1 differs from CQ head modulo the size, so that the CQ never overflows. The phase tag is 1 on the first pass through a CQ and flips each time the tail wraps to 0. When two completions of one queue go out in one beat, lane 0 takes the tail and lane 1 the entry after it, and both must be free. Remote and error completions then take lane 0. The SQ head reported is the value at the time of posting.
+
+Completions of one command source are posted in the order in which they were requested. Between sources, and between queues, the order is free. A completion that finds its CQ full waits, and so do the later completions of its source. The front end must keep updating each CQ head, or completions of that queue stop.
+
+Doorbells
+~~~~~~~~~
+
+=================== ========= ==================================================
+Port                Direction Description
+=================== ========= ==================================================
+host_db_tvalid      in        a doorbell update is offered
+host_db_tready      out       the block accepts it
+host_db_tdata[31:0] in        bits 15:0 new value, bits 30:24 queue, bit 31 kind
+=================== ========= ==================================================
+
+Kind 0 is an SQ tail update and kind 1 a CQ head update. The value is taken modulo the queue size. A doorbell for a queue number of ``NUM_QP`` or more is ignored and counted in DROP_DB. A doorbell takes effect in the cycle after its handshake: a completion checked for credit in the same cycle as the handshake of a CQ head doorbell of its queue sees the old head. The block keeps ``host_db_tready`` high except in reset and until its configuration has been loaded.
+
+Fabric side
+-----------
+
+Capsules
+~~~~~~~~
+
+=================== ========= ==================================================
+Port                Direction Description
+=================== ========= ==================================================
+fab_tx_tvalid       out       a capsule beat is offered
+fab_tx_tready       in        the transport engine accepts it
+fab_tx_tdata[255:0] out       capsule beat
+fab_tx_tlast        out       last beat of a capsule
+fab_tx_tuser[1:0]   out       bit 0 first beat of a capsule, bit 1 abort
+=================== ========= ==================================================
+
+A capsule is two header beats and then the command's data, (NLB + 1) x 16 beats. The header is a 64-byte NVMe submission entry, bits 255:0 in the first beat and bits 511:256 in the second. It copies opcode, FUSE, NSID, SLBA, NLB and FUA from the host's entry, carries the capsule tag in the CID field, and is zero elsewhere. The capsule tag is:
+
+=========== ================================================================
+Bits        Field
+=========== ================================================================
+6:0         command slot
+9:7         send count (0 on the first send, +1 for each resend)
+11:10       reset epoch
+15:12       zero
+=========== ================================================================
+
+The two capsules of a fused pair are sent back to back, compare first. A resend does not wait on the overlap guard, because its regions are still busy on its own account. Capsules follow the order in which their commands' data completed, except that a resend goes ahead of capsules not yet started and that the overlap guard below may hold the head of the queue.
+
+Overlap guard. The LBA space of each namespace is divided into regions of 8 LBAs (4 KB), and regions are taken modulo 64. A capsule is held while any region that its LBA range touches is busy in its namespace. The regions of a capsule (of a pair, the write's range) become busy when its first header beat is accepted, and stay busy through its resends until its final response. A fence does not clear them, because a capsule of the fenced namespace can still be outstanding at the target. Aliasing modulo 64 can only delay a capsule. Sequential 4 KB writes never wait on each other.
+
+A command whose namespace is fenced when it reaches the head of the forwarding order is not forwarded. A plain write is then released (the host has already seen success, and the fence reports the loss), and an FUA write or a fused pair completes with 4082h.
+
+Abort beat. A core reset can cut a capsule after its first beat. The first beat that the block offers after such a reset is then a single abort beat: ``tlast`` = 1, ``tuser`` = 10b, data zero. The transport engine discards the cut capsule and answers it once, as for any capsule.
+
+Responses
+~~~~~~~~~
+
+=================== ========= ==================================================
+Port                Direction Description
+=================== ========= ==================================================
+fab_rx_tvalid       in        a response is offered
+fab_rx_tready       out       the block accepts it
+fab_rx_tdata[127:0] in        16-byte NVMe completion entry from the target
+=================== ========= ==================================================
+
+The transport engine returns exactly one response for every capsule whose first beat it accepted, in any order. The block reads the CID (bits 111:96) as the capsule tag and the status field (bits 127:113). ``fab_rx_tready`` is high except in reset and while the block's queue of remote completions is full, which happens only while host completion queues stay full.
+
+A response is dropped and counted in DROP_RSP when its epoch differs from the current one, its slot is not waiting for a response, or its send count differs from the slot's. Otherwise the status decides:
+
+============================= ==================================================
+Status                        Meaning
+============================= ==================================================
+0000h                         success
+SCT = 3, DNR = 0              path error: the target did not run the command, so it
+                              may be sent again
+anything else                 final
+============================= ==================================================
+
+============ =================================================================================
+Command      Outcome of its response
+============ =================================================================================
+plain write  success: released. Path error: resent while resends remain. A final status or
+             a path error after the last resend fences the namespace and releases the slot
+             (the host has already seen success).
+FUA write    success: completes with 0000h. Path error: resent while resends remain, else the
+             namespace is fenced and the command completes with that status. Final status:
+             completes with that status, no fence.
+fused pair   waits for both responses. Both path errors: the pair is resent while resends
+             remain, else the namespace is fenced and both complete with their statuses.
+             Otherwise each half completes with its own status (for example compare failure
+             0285h), with no resend and no fence.
+============ =================================================================================
+
+The resend limit is RETRY_LIMIT in CONTROL. A path error is resent only while resends remain and the namespace is not fenced. Otherwise it is handled as after the last resend. A resend reads the data again from the staging buffer. A transport engine that cannot tell whether the target ran a command must report a status with DNR set, so that a fused pair is never run twice.
+
+Reset epoch. The epoch advances by one at every core reset and is cleared only by a power-on reset (both resets asserted together). The block counts capsules whose first beat was accepted and whose response has not arrived, across core resets. After a core reset it forwards nothing new until that count is zero, so that a capsule sent before the reset can never overtake a later write to the same LBAs.
+
+Register ring
+-------------
+
+=================== ========= ==================================================
+Port                Direction Description
+=================== ========= ==================================================
+ring_in_valid       in        a frame arrives
+ring_in_data[63:0]  in        the frame
+ring_out_valid      out       a frame leaves
+ring_out_data[63:0] out       the frame
+ring_id[7:0]        in        this node's number, tied at the chip level
+=================== ========= ==================================================
+
+The ring has no back-pressure. Every frame that arrives leaves exactly one ``ring_clk`` cycle later. A frame is:
+
+=========== ================================================================
+Bits        Field
+=========== ================================================================
+31:0        data
+47:32       register address
+53          error: the addressed node has no such register
+54          done: the addressed node has served the frame
+55          write (1) or read (0)
+63:56       node number
+=========== ================================================================
+
+A frame whose node number equals ``ring_id`` and whose done bit is clear is served: a write stores its data, a read replaces the data with the register's value, and done is set (with error too for an address not listed below, when the data is left unchanged). Any other frame passes unchanged. ``ring_id`` must be stable while ``ring_rst_n`` is high.
+
+Registers
+~~~~~~~~~
+
+======= ============== ====== ======== ==============================================
+Address Name           Access Reset    Description
+======= ============== ====== ======== ==============================================
+0000h   ID             RO     4E575001h block identifier
+0001h   CONTROL        RW     00003838h bits 3:0 QSIZE_LOG2, 6:4 RETRY_LIMIT, 14:8 SLOT_LIMIT,
+                                       19:15 zero, 31:20 reserved (read 0)
+0002h   FENCE          RW1C   0        read: fence bit of each namespace, bits 15:0.
+                                       write 1: clear that namespace's fence
+0003h   NS_BUSY        RO     0        bit n: a command slot holds namespace entry n
+0004h   DROP_SQ        RO     0        submissions dropped for their queue number
+0005h   DROP_DB        RO     0        doorbells dropped for their queue number
+0006h   DROP_RSP       RO     0        responses dropped for epoch, slot or send count
+0007h   NS_REFUSED     RO     0        bit n: the last write of NSID n was refused
+0008h   STATUS         RO     0        bits 7:0 free command slots, 15:8 free buffer
+                                       blocks, bit 16 configuration loaded
+0010h+n NSID n         RW     0        namespace table entry n (n = 0 to 15), NSID value;
+                                       0 is an unused entry
+======= ============== ====== ======== ==============================================
+
+QSIZE_LOG2 sets the size of every SQ and CQ to 2^QSIZE_LOG2 entries, from 4 to 256. Values below 2 are taken as 2 and above 8 as 8. RETRY_LIMIT is the number of resends allowed (0 to 7). SLOT_LIMIT is the most command slots one queue may hold, from 1 to 127. 0 is taken as 1. The reset value of CONTROL gives 256-entry queues, 3 resends and 56 slots a queue. The counters are 16 bits wide and stop at FFFFh.
+
+Reads return the core's values, copied into the ring node by a snapshot that runs continuously, so a read never waits for the core and may be up to about 100 ns old. Writes to CONTROL, FENCE and NSID reach the core by a handshake within about 100 ns. Writes from the ring and events in the core are therefore ordered only through that delay: for example a FENCE write that meets a new fence of the same namespace may clear it or not, and a read of NSID n just after a write may still return the old entry.
+
+A namespace table entry can be rewritten only while it is unused (0), or while its namespace is fenced and no command slot holds it. The core refuses any other change of a valid entry, keeps the old one, and sets bit n of NS_REFUSED. An accepted write of entry n clears that bit.
+
+Resets
+------
+
+=============================== ================================================================
+Event                           Effect
+=============================== ================================================================
+both resets together (power-on) every register and state returns to its reset value
+core reset alone                every command in flight is abandoned without a completion, the
+                                queue state (heads, tails, phases, counts) returns to its reset
+                                value, the epoch advances, fence bits and the count of unanswered
+                                capsules are kept, and after the reset the core loads its whole
+                                configuration from the ring node again
+ring reset alone                frames in the ring node are lost and ``ring_out_valid`` is low,
+                                register values are kept, and the ring node sends its whole
+                                configuration to the core again when the reset ends
+=============================== ================================================================
+
+No port accepts a transfer while the logic behind it is in reset. Every ready and every output valid of a domain falls in the first cycle in which that domain's reset is asserted, and stays low while it is. After a core reset the host readies (``host_sq_tready``, ``host_wd_tready``, ``host_db_tready``) stay low until the core has loaded its configuration (bit 16 of STATUS), which takes up to about 100 ns. ``fab_rx_tready`` rises in the first cycle after the core reset ends, and ``fab_tx_tvalid`` may rise then too, for an abort beat.
+
+After a core reset the front end must start again on a command boundary: it offers no write data of a command whose submission was offered before the reset, and it sends doorbells again for the SQ entries that it still wants processed, starting from head and tail 0. The transport engine keeps answering capsules sent before the reset, and those answers are dropped and counted.
+
+Scan
+----
+
+============== ========= =======================================================
+Port           Direction Description
+============== ========= =======================================================
+scan_en        in        shift enable, 0 in functional mode
+scan_in[16:0]  in        chain inputs, 16 core chains and one ring chain (bit 16)
+scan_out[16:0] out       chain outputs, driven low until the chains are stitched
+============== ========= =======================================================
