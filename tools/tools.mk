@@ -29,3 +29,10 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # equivalence: $(call equivalence,JOB_FILE), run in the job's own folder
 equivalence = eqcheck --config $(1)
+
+# $(call picture,DEF,PNG) draws a layout picture in the open tools, then shrinks it (ImageMagick)
+# Cells are drawn only at fine resolution, so the picture is drawn large and scaled down.
+picture = QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) FLOW_DIR=$(FLOW_DIR) DEF_FILE=$(1) IMAGE_FILE=$(CURDIR)/$(FLOW_DIR)/picture_full.png \
+	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	|| { tail -20 $(FLOW_DIR)/picture.log; exit 1; }; \
+	/usr/bin/convert $(FLOW_DIR)/picture_full.png -resize 800x -colors 64 $(2)
