@@ -182,7 +182,7 @@ module nwp_intake
   assign decoded.is_write = head.opcode == 8'h01;
   assign decoded.first_half = head.opcode == 8'h05 && head.fuse == 2'b01;
   assign decoded.second_half = head.fuse == 2'b10;
-  assign decoded.invalid = head.fuse == 2'b11 || (!decoded.is_write && !decoded.first_half);
+  assign decoded.invalid = head.fuse == 2'b11 || (decoded.is_write && head.fuse == 2'b01) || (!decoded.is_write && !decoded.first_half);
   assign decoded.too_long = head.nlb > 16'd63;
   assign decoded.ns_hit = |ns_match;
   assign decoded.region = head.slba[8:3];
