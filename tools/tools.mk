@@ -5,7 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram_256x128 fakeram7_128x64
 
 # synthesis
-NUM_QP ?= 64
+NUM_QP ?= 34
 SYNTH_EFFORT ?= medium
 SLVT_PRICE ?= 0.3
 KEEP_MIN_SIZE ?= 500
