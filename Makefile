@@ -36,7 +36,7 @@ $(STAMPS)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place model check-floorplan early test ci picture
+.PHONY: synth floorplan place paths model check-floorplan early test ci picture
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -80,6 +80,12 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/spares.odb $(call stamp,place)
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/place.log)
 	scripts/slvt_share $(FLOW_DIR)/place.def | tee $(FLOW_DIR)/place_slvt_share.txt
 
+# placed slack through the queue-state loop and the bank buses
+paths: $(FLOW_DIR)/paths.txt
+
+$(FLOW_DIR)/paths.txt: $(FLOW_DIR)/place.odb flow/report_paths.tcl
+	$(call layout,flow/report_paths.tcl,$(FLOW_DIR)/paths.log)
+
 # floorplan and placement rules of the design
 check-floorplan: $(FLOW_DIR)/place.odb
 	scripts/check_floorplan $(FLOW_DIR)/place.def
@@ -99,7 +105,7 @@ test:
 	signoff run signoff/nwp.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # what every landing must pass
-ci: test check-floorplan early
+ci: test check-floorplan paths early
 
 # small picture of the placed layout for the README
 picture: $(FLOW_DIR)/place.odb scripts/layout_picture.tcl

@@ -22,15 +22,16 @@ set sdc_files {constraints/nwp_func.sdc constraints/nwp_interfaces.sdc}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHLx* DLLx*}
 
 # floorplan
-# The outline is an L: a 1.4:1 rectangle less its northeast quarter. The first synthesis at NUM_QP = 64
-# gave 14,563 um2 of standard cells; with the 16 + 2 macros (23,194 um2) they fill 56% of the L's core:
-#   L core = (14,563 + 23,194) / 0.56 = 67,423 um2 = 0.75 * 1.4 * h^2,
-#   so the core is h = 253.4 um high and w = 354.8 um wide,
-# snapped to 6,570 sites (354.78 um) by 117 steps of 2.16 um (252.72 um), plus the core margins.
+# The outline is an L: a 1.4:1 rectangle less its northeast quarter. Synthesis at NUM_QP = 34
+# gives 13,508 um2 of standard cells; with the 16 + 2 macros (23,194 um2) they fill 56% of the L's core:
+#   L core = (13,508 + 23,194) / 0.56 = 65,539 um2 = 0.75 * 1.4 * h^2,
+#   so the core is h = 249.8 um high and w = 349.8 um wide,
+# snapped to 116 steps of 2.16 um (250.56 um) by 6,496 sites (350.78 um), which gives 55.7%,
+# plus the core margins.
 # The south row of banks sets a floor on the width: 40 um of host strip, six banks of 48.5 um and the
 # 15 um pin gap end at x = 345.9, so the core must reach at least that far.
-set die_width 356.94
-set die_height 257.04
+set die_width 352.944
+set die_height 254.88
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
