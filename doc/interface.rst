@@ -245,24 +245,24 @@ A frame whose node number equals ``ring_id`` and whose done bit is clear is serv
 Registers
 ~~~~~~~~~
 
-======= ============== ====== ======== ==============================================
-Address Name           Access Reset    Description
-======= ============== ====== ======== ==============================================
+======= ============== ====== ========= ==============================================
+Address Name           Access Reset     Description
+======= ============== ====== ========= ==============================================
 0000h   ID             RO     4E575001h block identifier
 0001h   CONTROL        RW     00003838h bits 3:0 QSIZE_LOG2, 6:4 RETRY_LIMIT, 14:8 SLOT_LIMIT,
-                                       19:15 zero, 31:20 reserved (read 0)
-0002h   FENCE          RW1C   0        read: fence bit of each namespace, bits 15:0.
-                                       write 1: clear that namespace's fence
-0003h   NS_BUSY        RO     0        bit n: a command slot holds namespace entry n
-0004h   DROP_SQ        RO     0        submissions dropped for their queue number
-0005h   DROP_DB        RO     0        doorbells dropped for their queue number
-0006h   DROP_RSP       RO     0        responses dropped for epoch, slot or send count
-0007h   NS_REFUSED     RO     0        bit n: the last write of NSID n was refused
-0008h   STATUS         RO     0        bits 7:0 free command slots, 15:8 free buffer
-                                       blocks, bit 16 configuration loaded
-0010h+n NSID n         RW     0        namespace table entry n (n = 0 to 15), NSID value;
-                                       0 is an unused entry
-======= ============== ====== ======== ==============================================
+                                        bits 7 and 19:15 zero, 31:20 reserved (read 0)
+0002h   FENCE          RW1C   0         read: fence bit of each namespace, bits 15:0.
+                                        write 1: clear that namespace's fence
+0003h   NS_BUSY        RO     0         bit n: a command slot holds namespace entry n
+0004h   DROP_SQ        RO     0         submissions dropped for their queue number
+0005h   DROP_DB        RO     0         doorbells dropped for their queue number
+0006h   DROP_RSP       RO     0         responses dropped for epoch, slot or send count
+0007h   NS_REFUSED     RO     0         bit n: the last write of NSID n was refused
+0008h   STATUS         RO     0         bits 7:0 free command slots, 15:8 free buffer
+                                        blocks, bit 16 configuration loaded
+0010h+n NSID n         RW     0         namespace table entry n (n = 0 to 15), NSID value;
+                                        0 is an unused entry
+======= ============== ====== ========= ==============================================
 
 QSIZE_LOG2 sets the size of every SQ and CQ to 2^QSIZE_LOG2 entries, from 4 to 256. Values below 2 are taken as 2 and above 8 as 8. RETRY_LIMIT is the number of resends allowed (0 to 7). SLOT_LIMIT is the most command slots one queue may hold, from 1 to 127. 0 is taken as 1. The reset value of CONTROL gives 256-entry queues, 3 resends and 56 slots a queue. The counters are 16 bits wide and stop at FFFFh.
 
