@@ -4,17 +4,7 @@ THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram_256x128 fakeram7_128x64
 
-# synthesis
-NUM_QP ?= 34
-SYNTH_EFFORT ?= medium
-SLVT_PRICE ?= 0.3
-KEEP_MIN_SIZE ?= 500
-SYNTH_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" NUM_QP=$(NUM_QP) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE) KEEP_MIN_SIZE=$(KEEP_MIN_SIZE)
-
-# $(call synthesize,OUT_DIR,RTL_FILES,SDC_FILES)
-synthesize = $(SYNTH_ENV) SYNTH_OUT=$(1) RTL_FILES="$(2)" SDC_FILES="$(3)" \
-	gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+include tools/synth.mk
 
 # layout: $(call layout,SCRIPT,LOG) runs one stage script of flow/
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
@@ -36,3 +26,20 @@ picture = QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) FLOW_DIR=$(FLOW_DIR) DEF_FILE=
 	openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	|| { tail -20 $(FLOW_DIR)/picture.log; exit 1; }; \
 	/usr/bin/convert $(FLOW_DIR)/picture_full.png -resize 800x -colors 64 $(2)
+
+# the project's own simulation checks, on at most DFT_THREADS threads
+DFT_THREADS ?= 4
+CHECK_TIMEOUT ?= 600
+
+# $(call simulate_rtl_check,FILE_LIST,TOP,LOG): four-state run at the synthesized NUM_QP
+simulate_rtl_check = timeout $(CHECK_TIMEOUT) poppy sim -f $(1) --top $(2) --seed 1 -G NUM_QP=$(NUM_QP) \
+	--threads $(DFT_THREADS) --build-threads $(DFT_THREADS) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+# $(call simulate_gate_check,FILE_LIST,TOP,LOG,PLUSARGS): a gate netlist with function-only cell models
+simulate_gate_check = timeout $(CHECK_TIMEOUT) poppy sim -f $(1) --top $(2) --seed 1 -nospecify $(4) \
+	--threads $(DFT_THREADS) --build-threads $(DFT_THREADS) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+# $(call layout_read,SCRIPT,LOG): a script that reads a finished stage and writes outside the flow
+layout_read = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(DFT_THREADS) \
+	timeout $(CHECK_TIMEOUT) laypnr -no_init -no_splash -threads $(DFT_THREADS) -exit -log $(2) $(1) > /dev/null \
+	|| { tail -30 $(2); exit 1; }
