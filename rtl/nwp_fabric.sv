@@ -1215,7 +1215,10 @@ module nwp_fabric
   end
 
   always_ff @(posedge clk) begin
-    if (abort_load) begin
+    if (!rst_n) begin
+      out_beat.last <= 1'b0;
+      out_beat.user <= 2'b00;
+    end else if (abort_load) begin
       out_beat.data <= '0;
       out_beat.last <= 1'b1;
       out_beat.user <= 2'b10;

@@ -127,7 +127,11 @@ module nwp_poster
     end
 
     always_ff @(posedge clk) begin
-      if (push[source]) begin
+      if (!rst_n) begin
+        for (int k = 0; k < DEPTH; k++) begin
+          queue_entry[source][k].queue <= '0;
+        end
+      end else if (push[source]) begin
         queue_entry[source][write_pointer[source]] <= source_data[source];
       end
     end
