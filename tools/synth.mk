@@ -1,5 +1,6 @@
 # Synthesis invocation, included by tools.mk; its content is part of the synthesis stamp
 
+# equals the top's default; other values serve sizing trials only
 NUM_QP ?= 34
 SYNTH_EFFORT ?= medium
 SLVT_PRICE ?= 0.3
