@@ -50,7 +50,7 @@ FUA                         414          force unit access
 
 Other fields are ignored. The LBA size is 512 bytes. A command carries (NLB + 1) x 16 data beats on the write data port.
 
-The front end offers a submission only after it has rung that queue's SQ tail doorbell for it. Accepted entries enter a four-entry queue inside the block and are taken from it in order. The entry at its head waits while its SQ is empty by the block's own count (SQ head equals SQ tail), while its queue already holds its slot limit of commands (see CONTROL), and while no command slot is free. ``host_sq_tready`` falls when the four-entry queue is full, so an accepted handshake says only that the entry is inside the block. The head entry's wait also covers the race between a doorbell and its submission on the two ports. When an entry of a queue number below ``NUM_QP`` leaves the queue it advances that queue's SQ head by one, and it is handled by the first rule below that applies.
+The front end offers a submission only after it has rung that queue's SQ tail doorbell for it. Accepted entries enter a four-entry queue inside the block and are taken from it in order. The entry at its head waits while its SQ is empty by the block's own count (SQ head equals SQ tail), while its queue already holds its slot limit of commands (see CONTROL), and while no command slot is free. ``host_sq_tready`` falls when the four-entry queue is full, so an accepted handshake says only that the entry is inside the block. The head entry also waits while its error completion cannot be queued, because the poster's queue of error completions is full behind a full CQ. The head entry's wait also covers the race between a doorbell and its submission on the two ports. When an entry of a queue number below ``NUM_QP`` leaves the queue it advances that queue's SQ head by one, and it is handled by the first rule below that applies.
 
 ======= ========================================= ============================= ==========
 Order   Condition                                  Outcome                       Status
@@ -87,7 +87,7 @@ host_wd_tdata[255]  in        32 bytes of write data
 host_wd_tlast       in        last beat of a command's data
 =================== ========= ==================================================
 
-Data follows the order of accepted submissions, including dropped and rejected ones, with ``host_wd_tlast`` on each command's last beat. The block keeps ``host_wd_tready`` low while the next command's submission has not been accepted yet, while no 512-byte block of the staging buffer is free at a block boundary, and for one cycle when its write meets a buffer read in the same bank. The port has a two-beat input register, so ``host_wd_tready`` is a registered signal: when a beat needs a block and none is free, up to two beats of that block may already have been accepted, and they wait inside the block until a block is released. A command whose beat count differs from (NLB + 1) x 16 completes with status 0004h (data transfer error), is not forwarded, and its excess beats are drained up to ``tlast``. This status takes precedence over the fence status below. The data of dropped and rejected commands is accepted and discarded up to ``tlast``.
+Data follows the order of accepted submissions, including dropped and rejected ones, with ``host_wd_tlast`` on each command's last beat. The block keeps ``host_wd_tready`` low while the next command's submission has not been accepted yet, while no 512-byte block of the staging buffer is free at a block boundary, and for one cycle when its write meets a buffer read in the same bank. It also falls while the last beat of a command cannot hand its local completion to the poster, whose queue of local completions is full while a completion at its head waits for a full CQ. The port has a two-beat input register, so ``host_wd_tready`` is a registered signal: when a beat needs a block and none is free, up to two beats of that block may already have been accepted, and they wait inside the block until a block is released. A command whose beat count differs from (NLB + 1) x 16 completes with status 0004h (data transfer error), is not forwarded, and its excess beats are drained up to ``tlast``. This status takes precedence over the fence status below. The data of dropped and rejected commands is accepted and discarded up to ``tlast``.
 
 When the last beat of a command that took a slot is accepted, the namespace's fence bit is read again. If the namespace has been fenced meanwhile, the command completes with status 4082h and is not forwarded. Otherwise a plain write completes with success status 0000h, and FUA writes and fused pairs wait for the target. A fused pair is judged at the last beat of its write half: if its namespace is fenced, or either half had a length mismatch, both halves complete with that status (0004h if either half had a length mismatch, else 4082h), compare first, and the pair is not forwarded.
 
