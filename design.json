@@ -45,11 +45,30 @@
   ],
   "bench": {
     "top": "nwp_tb",
-    "files": [],
+    "files": [
+      "tb/nwp_tb_pkg.sv",
+      "tb/nwp_host_model.sv",
+      "tb/nwp_target_model.sv",
+      "tb/nwp_ring_model.sv",
+      "tb/nwp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=fused +seed=3",
+      "+test=retry +seed=4",
+      "+test=reject +seed=5",
+      "+test=limits +seed=6",
+      "+test=reset +seed=7",
+      "+test=config +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=13",
+      "+test=slots +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,

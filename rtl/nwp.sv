@@ -1,6 +1,6 @@
 // Monarda-NWP write proxy, top level
 module nwp #(
-  parameter int NUM_QP = 64
+  parameter int NUM_QP = 34
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,5 @@
+tb/nwp_tb_pkg.sv
+tb/nwp_host_model.sv
+tb/nwp_target_model.sv
+tb/nwp_ring_model.sv
+tb/nwp_tb.sv
