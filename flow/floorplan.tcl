@@ -49,7 +49,10 @@ proc place_pair {master owner x y} {
 
 lassign [master_size fakeram_256x128] bank_width bank_height
 set pair_width [expr {[pair_offset fakeram_256x128] + $bank_width}]
-set pair_pitch [expr {ceil($pair_width / $site_width) * $site_width}]
+# Neighbouring pairs keep the M4 spacing of wide metal apart, since the macros' obstructions
+# reach their edges. On the site step alone they stood 0.02 um apart, and the router flagged
+# every such pair (Metal Spacing on M4).
+set pair_pitch [expr {ceil(($pair_width + $macro_spacing) / $site_width) * $site_width}]
 
 # banks 0 to 2 from the host strip east, banks 3 to 5 flush with the east edge, the pin gap between
 set west_x [snap_site $host_strip]
@@ -73,7 +76,10 @@ foreach bank {6 7} {
 if {$west_x + $pair_pitch + $pair_width > $notch_x} { error "bank 7 runs into the notch" }
 
 # command context beside the queue-state file
-place_pair fakeram7_128x64 u_context [snap_site $context_x] [expr {$core_y0 + round(($context_y - $core_y0) / $row_height) * $row_height}]
+# Its origin sits on the 2.16 um step that rows and M4 tracks share, so that its M4 pins lie on
+# track. On the row step alone the router found no access to any of them (DRT-0073).
+set track_step 2.16
+place_pair fakeram7_128x64 u_context [snap_site $context_x] [expr {$core_y0 + ceil(($context_y - $core_y0) / $track_step) * $track_step}]
 
 # rows
 # Rows come to within half a micron of every macro edge, so the channels keep rows 14 um wide.

@@ -18,6 +18,11 @@ foreach master $macro_masters { lappend liberty_files $lib_dir/$master.lib }
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 foreach master $macro_masters { lappend lef_files $platform/lef/$master.lef }
+# fast corner, for hold from the clock tree on: the same cells at FF
+set liberty_files_fast {}
+foreach file $liberty_files {
+  lappend liberty_files_fast [regsub {_SS_} $file {_FF_}]
+}
 set sdc_files {constraints/nwp_func.sdc constraints/nwp_interfaces.sdc}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHLx* DLLx*}
 
@@ -52,6 +57,7 @@ set host_strip 40.0
 set channel_width 15.0
 set pin_gap_width 15.0
 set macro_row_halo 0.5
+set macro_spacing 0.072
 # the command context pair ends 20 um short of the notch's west edge, just above its south edge
 set context_x [expr {$notch_x - 68.5}]
 set context_y [expr {$notch_y + 1.35}]
@@ -66,6 +72,7 @@ set tap_pitch 25.0
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M3 M7}
 set pin_depth 0.4
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set notch_clearance 0.1
 
 # power grid
@@ -82,11 +89,44 @@ set cut_pitch_v8 0.114
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+# share of each layer's tracks that global routing keeps back for detailed routing's detours
+set routing_adjustment 0.25
+# Slew and load limits are repaired on the global routes with a margin in percent, since the
+# extraction read a long two-pin net 5% over its slew limit where the routes' estimate had not.
+set limit_margin 15
+# Rows are filled before detailed routing, decaps first, so that the router sees every cell.
+# Each Vt has fillers of its own, since a row's implant follows its cells.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+# A detailed route that has not converged in 90 minutes is stopped with its violations.
+set route_time_limit 5400
 
 # placement
 # Scan flops, buffers and taps come on top of the sized 56%; the placed L is held under 65% for routing.
 set place_density 0.65
 set utilization_max 65
+
+# clock tree
+# Clock wires are estimated as M5 (19 ohm/um) rather than the platform's 51 ohm/um average, since
+# the trunks run on M4 to M7 over the banks. Fast-edge buffers build the tree, the largest at the root.
+set clock_wire_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+# Port registers must sit within 30 ps of the clock's mean arrival, so the whole tree gets 40 ps.
+set clock_max_skew 40
+# 60 ps at register clock pins at SS keeps them well under the 60 ps limit at typical.
+set clock_max_slew 60
+# The SRAMs ask 50 ps of hold at every corner, which their 10% check derate raises to 55. The
+# inputs get 10 ps more than the clock's own 8 ps of hold uncertainty, for the routing to come.
+set sram_hold_uncertainty 18
+set hold_margin 0
+# Hold repair may add buffers up to 40% of the cell count; its default of 20% stopped short.
+set hold_buffer_percent 40
 
 # stages
 proc read_libraries {} {
@@ -100,6 +140,48 @@ proc load_stage {previous} {
   foreach file $::sdc_files { read_sdc $file }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
+}
+
+# From the clock tree on, setup is timed at SS and hold at FF. The kit has one set of wire
+# values, so both corners share it.
+proc load_corners {previous} {
+  set_thread_count $::thread_count
+  define_corners slow fast
+  foreach file $::liberty_files { read_liberty -corner slow $file }
+  foreach file $::liberty_files_fast { read_liberty -corner fast $file }
+  read_db $::flow_dir/$previous.odb
+  foreach file $::sdc_files { read_sdc $file }
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use_cells
+}
+
+# Clocks are propagated behind the tree, and port budgets follow its mean arrival, so the SDC is
+# read again once the tree stands.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  foreach file $::sdc_files { read_sdc $file }
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -hold $::sram_hold_uncertainty [sram_clock_pins]
+}
+
+proc sram_clock_pins {} {
+  set pins {}
+  foreach master $::macro_masters {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+      lappend pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+    }
+  }
+  return $pins
+}
+
+proc report_corners {stage} {
+  set setup_wns [sta::worst_slack_scene [sta::find_scene slow] max]
+  set setup_tns [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]
+  set hold_wns [sta::worst_slack_scene [sta::find_scene fast] min]
+  set hold_tns [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]
+  puts [format "%s: setup at SS WNS %.1f ps TNS %.1f ps, hold at FF WNS %.1f ps TNS %.1f ps" $stage \
+          [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns]]
 }
 
 proc find_macro {master pattern} {

@@ -1,11 +1,13 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at SS (0.63 V, 100 C) with the SDC of the
-``func`` mode, ideal clocks and placement estimates of the wires, so every slack here is an
-estimate until the clock tree and extraction exist. Area is the standard-cell area of the netlist
-or placement (the 18 macros add 23,194 um²). No run has reached global routing yet, so overflow
-and DRC counts are not available.
+One row for each run that decided something. Timing is with the SDC of the ``func`` mode. Up
+to R5 it is at SS (0.63 V, 100 C) with ideal clocks and placement estimates of the wires. From R6
+on the clocks are propagated, setup is at SS and hold at FF, on placement estimates after the
+clock tree, on global routes after global routing, and on extracted wires after detailed routing.
+The SRAM views are typical only, so every slack here is an estimate. Area is the standard-cell
+area of the netlist or placement (the 18 macros add 23,194 um²). Overflow is counted against the
+layers' full capacity, and DRC is the router's count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +66,69 @@ and DRC counts are not available.
      - n/a
      - n/a
      - 84,813 cells, 13,508 um², 61.2% of the L's core
+   * - R6
+     - clock tree, SRAMs on register leaves
+     - clock tree
+     - +43.3
+     - 0
+     - -22.6
+     - n/a
+     - n/a
+     - 19,302 um², 20,795 hold buffers
+   * - R7
+     - clock tree, a leaf buffer for each SRAM
+     - clock tree
+     - +35.4
+     - 0
+     - +2.4
+     - n/a
+     - n/a
+     - 18,868 um², 17,140 hold buffers
+   * - R8
+     - first global route, context pins off track
+     - global route
+     - +21.7
+     - 0
+     - +5.5
+     - 0
+     - not routed
+     - not recorded
+   * - R9
+     - context on the track step
+     - detailed route
+     - +50.8
+     - 0
+     - +2.9
+     - 0
+     - 5
+     - 19,309 um²
+   * - R10
+     - bank pairs spaced, clean route, GDS
+     - detailed route
+     - +55.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 114,449 cells, 19,224 um², 64.3% of the L's core
+   * - R11
+     - a buffer at every output port
+     - detailed route
+     - +41.5
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 113,602 cells, 19,101 um²
+   * - R12
+     - slew and load repaired on the global routes
+     - detailed route
+     - +38.4
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 113,768 cells, 19,113 um², 64.2% of the L's core
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
-(R4, R5).
+(R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12).

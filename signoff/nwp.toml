@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/nwp.v"
-def = "build/flow/place.def"
+def = "build/flow/route.def"
+gds = "build/flow/nwp.gds"
 
 [[mode]]
 name = "func"
