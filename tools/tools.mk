@@ -43,3 +43,27 @@ simulate_gate_check = timeout $(CHECK_TIMEOUT) poppy sim -f $(1) --top $(2) --se
 layout_read = FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(DFT_THREADS) \
 	timeout $(CHECK_TIMEOUT) laypnr -no_init -no_splash -threads $(DFT_THREADS) -exit -log $(2) $(1) > /dev/null \
 	|| { tail -30 $(2); exit 1; }
+
+# equivalence of a layout netlist with the RTL, functional mode, in the real path of DIR
+# The checker refuses a path through a symbolic link and inputs in its own folder, so DIR must be
+# resolved and the inputs lie in DIR/in.
+EQUIV_BUDGET ?= 1200
+EQUIV_TIMEOUT ?= 1500
+EQUIV_LIBERTY = $(foreach vt,L SL,$(foreach group,INVBUF_$(vt)VT_SS_nldm_220122.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+	AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+comma := ,
+space := $(subst ,, )
+
+# $(call equivalence_reference,DIR,RTL_FILES): the RTL as one flat module, without the scan outputs
+equivalence_reference = gatesyn ref --top nwp -G NUM_QP=$(NUM_QP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+	--remove-port scan_out --threads $(THREADS) --findings $(1)/in/nwp_rtl.findings -o $(1)/in/nwp_rtl.v $(2) \
+	> $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+
+# $(call equivalence_job,DIR,STAGES_DIR): the job file, from tools/equiv_job.yaml and the folder of synthesis stages
+equivalence_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBERTY)))|' -e 's|@HINTS@|$(2)|' \
+	-e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv_job.yaml > $(1)/nwp.yaml
+
+# $(call equivalence_check,DIR): only exit 0 passes; no answer (2) and a time-out fail like a difference
+equivalence_check = cd $(1) && rm -f nwp.log nwp_report.json && { timeout $(EQUIV_TIMEOUT) $(call equivalence,nwp.yaml) > run.log 2>&1; \
+	status=$$?; grep 'Verdict:' run.log | tail -1; test $$status -eq 0 || { tail -20 run.log; echo "equivalence failed (exit $$status)"; exit 1; }; }
