@@ -17,7 +17,7 @@ FLOW_COMMON := flow/settings.tcl $(SDC_FUNC)
 STAMPS := $(FLOW_DIR)/stamps
 stamp = $(STAMPS)/$(1).sha
 
-STAMP_FILES_synth = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+STAMP_FILES_synth = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/synth.mk
 STAMP_EXTRA_synth = NUM_QP=$(NUM_QP) SYNTH_EFFORT=$(SYNTH_EFFORT) SLVT_PRICE=$(SLVT_PRICE)
 STAMP_FILES_floorplan = flow/floorplan.tcl flow/channel_taps.tcl $(FLOW_COMMON)
 STAMP_FILES_pins = flow/pins.tcl $(FLOW_COMMON)
@@ -27,6 +27,9 @@ STAMP_FILES_global_place = flow/global_place.tcl $(FLOW_COMMON)
 STAMP_FILES_stitch = flow/scan_stitch.tcl $(FLOW_COMMON)
 STAMP_FILES_spares = flow/spares.tcl $(FLOW_COMMON)
 STAMP_FILES_place = flow/place.tcl $(FLOW_COMMON)
+STAMP_FILES_cts = flow/cts.tcl $(FLOW_COMMON)
+STAMP_FILES_global_route = flow/global_route.tcl $(FLOW_COMMON)
+STAMP_FILES_route = flow/route.tcl $(FLOW_COMMON)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -36,7 +39,7 @@ $(STAMPS)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place paths model check-floorplan early test ci picture
+.PHONY: synth floorplan place cts global_route route gds skew paths model check-floorplan early test ci picture
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -80,6 +83,59 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/spares.odb $(call stamp,place)
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/place.log)
 	scripts/slvt_share $(FLOW_DIR)/place.def | tee $(FLOW_DIR)/place_slvt_share.txt
 
+# clock trees, then setup repair at SS and hold repair at FF
+cts: $(FLOW_DIR)/cts.odb
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(call stamp,cts)
+	$(call layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+
+# global routing on M2 to M7, congestion, and repair on the routes
+global_route: $(FLOW_DIR)/global_route.odb
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb $(call stamp,global_route) scripts/congestion_map
+	$(call layout,flow/global_route.tcl,$(FLOW_DIR)/global_route.log)
+	scripts/congestion_map $(FLOW_DIR)/global_route.segments $(FLOW_DIR)/cts.def $(FLOW_DIR)/congestion.png \
+		| tee $(FLOW_DIR)/congestion.txt
+
+# antennas, fill and detailed routing; route.def is the design that sign-off reads
+route: $(FLOW_DIR)/route.odb
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb $(call stamp,route)
+	$(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
+
+# router markers and slack of the routed design, against signoff/pending
+.PHONY: check-route
+check-route: $(FLOW_DIR)/route.odb
+	scripts/check_route $(FLOW_DIR)/route.log signoff/pending
+
+# GDS: the routed DEF with the cells' layouts, by the platform's KLayout technology and layer map
+GDS := $(FLOW_DIR)/nwp.gds
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(GDS)
+
+$(GDS): $(FLOW_DIR)/route.odb scripts/stream_gds.py
+	klayout -zz -rd design_def=$(FLOW_DIR)/route.def -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd top=nwp -rd allow_empty='fakeram.*' \
+		-r scripts/stream_gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	tail -1 $(FLOW_DIR)/gds.log
+
+# clock insertion delay and skew of a stage, one corner a session
+SKEW_STAGE ?= route
+SKEW_PARASITICS ?= extracted
+
+skew: $(FLOW_DIR)/$(SKEW_STAGE).odb scripts/clock_skew.tcl
+	rm -f $(FLOW_DIR)/skew_$(SKEW_STAGE).txt
+	for corner in slow typical fast; do \
+	  SKEW_STAGE=$(SKEW_STAGE) SKEW_CORNER=$$corner SKEW_PARASITICS=$(SKEW_PARASITICS) \
+	  SKEW_OUT=$(FLOW_DIR)/skew_$(SKEW_STAGE)_$$corner.txt \
+	  $(call layout,scripts/clock_skew.tcl,$(FLOW_DIR)/skew_$(SKEW_STAGE)_$$corner.log) || exit 1; \
+	  cat $(FLOW_DIR)/skew_$(SKEW_STAGE)_$$corner.txt >> $(FLOW_DIR)/skew_$(SKEW_STAGE).txt; \
+	done
+	cat $(FLOW_DIR)/skew_$(SKEW_STAGE).txt
+
 # placed slack through the queue-state loop and the bank buses
 paths: $(FLOW_DIR)/paths.txt
 
@@ -99,14 +155,62 @@ model:
 
 # sign-off's function checks on the RTL and the bench
 SIGNOFF_OUT ?= build/signoff
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 test:
 	signoff run signoff/nwp.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # what every landing must pass
-ci: test check-floorplan paths early
+ci: test xcheck check-floorplan paths early scan-flush check-route equiv
 
 # small picture of the placed layout for the README
 picture: $(FLOW_DIR)/place.odb scripts/layout_picture.tcl
 	$(call picture,$(FLOW_DIR)/place.def,doc/layout.png)
+
+# the project's own simulation checks
+DFT_DIR ?= build/dft
+
+# no control output unknown after reset, four-state on the RTL
+XCHECK_DIR ?= $(DFT_DIR)/xcheck
+XCHECK_RTL ?= $(RTL_FILES) $(wildcard rtl/models/*.sv)
+
+.PHONY: xcheck scan-flush
+xcheck:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: rtl/files.f or design.json is missing"; exit 1; }
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_RTL) tb/nwp_cell_models.sv tests/xcheck/nwp_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call simulate_rtl_check,$(XCHECK_DIR)/files.f,nwp_xcheck_tb,$(XCHECK_DIR)/xcheck.log)
+	scripts/bench_verdict XCHECK $(XCHECK_DIR)/xcheck.log
+
+# scan shift through every chain of the placed netlist
+FLUSH_DIR ?= $(DFT_DIR)/flush
+FLUSH_DB ?= $(FLOW_DIR)/place.odb
+FLUSH_NETLIST ?= $(FLUSH_DIR)/nwp_place.v
+
+scan-flush: $(FLUSH_DB)
+	mkdir -p $(FLUSH_DIR)
+	DESIGN_DB=$(FLUSH_DB) NETLIST_FILE=$(FLUSH_DIR)/nwp_place.v CHAINS_FILE=$(FLUSH_DIR)/chains.txt \
+		ORDER_FILE=$(FLUSH_DIR)/chain_order.txt $(call layout_read,scripts/scan_netlist.tcl,$(FLUSH_DIR)/netlist.log)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(DFT_THREADS) scripts/cell_models $(FLUSH_DIR)/cells.v
+	printf '%s\n' $(FLUSH_DIR)/cells.v tb/nwp_cell_models.sv $(wildcard rtl/models/*.sv) $(FLUSH_NETLIST) \
+		tests/scan/nwp_scan_flush_tb.sv > $(FLUSH_DIR)/files.f
+	$(call simulate_gate_check,$(FLUSH_DIR)/files.f,nwp_scan_flush_tb,$(FLUSH_DIR)/flush.log,+chains=$(FLUSH_DIR)/chains.txt)
+	scripts/bench_verdict FLUSH $(FLUSH_DIR)/flush.log
+
+# the last layout netlist against the RTL, with scan held off
+EQUIV_STAGES := floorplan pins pdn scan global_place stitch spares place cts global_route route
+EQUIV_DB ?= $(or $(lastword $(wildcard $(EQUIV_STAGES:%=$(FLOW_DIR)/%.odb))),$(FLOW_DIR)/route.odb)
+EQUIV_DIR ?= $(or $(realpath build),$(CURDIR)/build)/eq
+
+.PHONY: equiv
+equiv:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: rtl/files.f or design.json is missing"; exit 1; }
+	@test -f $(EQUIV_DB) || { echo "no stage database $(EQUIV_DB)"; exit 1; }
+	@test -f $(FLOW_DIR)/synth/stages/hints.lec || { echo "no synthesis stages in $(FLOW_DIR)/synth/stages"; exit 1; }
+	@echo "equivalence of $(EQUIV_DB) with the RTL at NUM_QP = $(NUM_QP)"
+	mkdir -p $(EQUIV_DIR)/in
+	$(call equivalence_reference,$(EQUIV_DIR),$(RTL_FILES))
+	DESIGN_DB=$(EQUIV_DB) NETLIST_FILE=$(EQUIV_DIR)/in/nwp_netlist.v \
+		$(call layout_read,scripts/equiv_netlist.tcl,$(EQUIV_DIR)/netlist.log)
+	$(call equivalence_job,$(EQUIV_DIR),$(realpath $(FLOW_DIR)/synth/stages))
+	$(call equivalence_check,$(EQUIV_DIR))
