@@ -66,7 +66,7 @@ The plan was reviewed before design work by readers who took no part in it and h
      - moderate
      - One read mux at the inner corner crowds the only way into the east arm (about 1,820 signals against 2,060 tracks).
      - Two-level read mux, west banks joined west of x = 173 and east banks east of it.
-     - global-route congestion at x = 173, not run yet
+     - global-route congestion at x = 173 um: 1,314 nets on 33.3% of 3,947 tracks, over the plan's 800 because the slot table spans both arms (R12)
    * - DR-12
      - moderate
      - Per-entry clock gates put the gate enable at the end of the queue-state loop (about 73 ps).
