@@ -27,7 +27,7 @@ Completion poster three sources, two lanes a cycle, credit check, CQE       smal
 Ring node         frames, registers, configuration and status crossings    shadow registers                       4,000
 ================= ======================================================== ====================================== ========
 
-The cell column is the estimate before synthesis. The counts of each synthesis run are recorded in ``runs/``. ``NUM_QP`` (64 planned, 16 to 80 accepted) is the sizing parameter. It sets the number of queue pairs and so the size of the queue-state file, which is the only unit that scales with it.
+The cell column is the estimate before synthesis. The counts of each synthesis run are recorded in ``runs/``. ``NUM_QP`` (64 planned, 16 to 80 accepted) is the sizing parameter. It sets the number of queue pairs and so the size of the queue-state file and the poster's queue selects, at about 250 cells a queue pair. The first synthesis at 64 gave 93,011 cells, mostly because the slot table came to about 22,000 cells, so ``NUM_QP`` is 34, the value nearest 85,000 cells.
 
 Data flow
 ---------
@@ -41,7 +41,7 @@ The poster takes completions from three sources (errors from the intake, local c
 Latency
 -------
 
-Both fixed latencies are counted from the accepting handshake (cycle 0) to ``host_cq_tvalid``, with no contention. The limit is 7 cycles. The pipeline gives 6.
+Both fixed latencies are counted from the accepting handshake (cycle 0) to ``host_cq_tvalid``, with no contention. The limit is 7 cycles. The table below gives 6. As built, the bench measures 6 on the local path and 7 on the remote path.
 
 ===== ======================================= ======================================
 Cycle Last data beat to local completion      Remote response to completion
@@ -119,7 +119,7 @@ The hardest loop is the poster's read, credit check, tail and phase update and w
 Floorplan
 ---------
 
-The outline is an L: a 1.4:1 rectangle with its northeast quarter removed for the transport engine. The first estimate is 346 x 247 um with a 173 x 123.5 um notch, which gives an L of 64,096 um². The outline is sized from synthesis so that standard cells and macros fill 56% of the L's core. The notch carries no rows, cells or wires.
+The outline is an L: a 1.4:1 rectangle with its northeast quarter removed for the transport engine. The first estimate was 346 x 247 um with a 173 x 123.5 um notch, which gives an L of 64,096 um². The outline is sized from synthesis so that standard cells and macros fill 56% of the L's core: at ``NUM_QP`` = 34 the 13,508 um² of cells and 23,194 um² of macros give a core of 350.78 x 250.56 um (55.7%) and a die of 352.944 x 254.88 um, with the notch's corner at the die's centre. The notch carries no rows, cells or wires.
 
 ::
 
