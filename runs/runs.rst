@@ -129,6 +129,16 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 0
      - 113,768 cells, 19,113 um², 64.2% of the L's core
+   * - R13
+     - sign-off checks in groups on R12
+     - sign-off, partial
+     - +50.8
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 84,158 logic cells
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
-(R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12).
+(R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), and
+``checks_seen_failing.rst`` for the project's own checks.
