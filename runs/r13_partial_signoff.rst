@@ -24,11 +24,12 @@ No whole sign-off run has been made yet. On the routed design of R12 (``build/fl
      - 1 min
    * - corners, parasitics, routing, antenna
      - pass (antenna N/A: the kit has no antenna rules); routing found no open, short or marker
+       in 1.22 m of signal wire
      - 13 min
    * - sdc, constrained, exceptions
-     - still running at the end of the session on the routed design, so not recorded here; the
-       early run on the placed design passes them in CI
-     - over 25 min
+     - pass on the routed design with propagated clocks: 120,350 timed endpoints, 10 exceptions
+       covering 7,156 endpoints, longest bound 4.952 ns
+     - 47 min
 
 Not run on the routed design: design, bench, coverage and mutants (they run in CI on the RTL),
 gatesim, equiv and rtl of sign-off (the project's own equivalence proof passes in CI), power, ir,
