@@ -27,7 +27,7 @@ STAMP_FILES_global_place = flow/global_place.tcl $(FLOW_COMMON)
 STAMP_FILES_stitch = flow/scan_stitch.tcl $(FLOW_COMMON)
 STAMP_FILES_spares = flow/spares.tcl $(FLOW_COMMON)
 STAMP_FILES_place = flow/place.tcl $(FLOW_COMMON)
-STAMP_FILES_cts = flow/cts.tcl $(FLOW_COMMON)
+STAMP_FILES_cts = flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 STAMP_FILES_global_route = flow/global_route.tcl $(FLOW_COMMON)
 STAMP_FILES_route = flow/route.tcl $(FLOW_COMMON)
 

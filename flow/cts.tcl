@@ -129,6 +129,11 @@ global_connect
 detailed_placement
 report_cts -out_file $flow_dir/cts_tree.rpt
 
+# scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+global_connect
+detailed_placement
+
 # constraints behind the tree
 read_constraints_after_tree
 estimate_parasitics -placement
@@ -142,7 +147,9 @@ foreach scene {slow fast} {
 # Setup is repaired first, then hold, which adds delay cells mostly ahead of the SRAM inputs and
 # the short register-to-register paths of the scan chains.
 repair_timing -setup
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -31,7 +31,9 @@ report_corners "global route, before repair"
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -127,6 +127,9 @@ set sram_hold_uncertainty 18
 set hold_margin 0
 # Hold repair may add buffers up to 40% of the cell count; its default of 20% stopped short.
 set hold_buffer_percent 40
+# Hold repair alone may use the kit's delay cells, which the general bar on *xp* cells would
+# keep out. One of them replaces a chain of three to five BUFx2 ahead of an SRAM input.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # stages
 proc read_libraries {} {
