@@ -30,6 +30,7 @@ STAMP_FILES_place = flow/place.tcl $(FLOW_COMMON)
 STAMP_FILES_cts = flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 STAMP_FILES_global_route = flow/global_route.tcl $(FLOW_COMMON)
 STAMP_FILES_route = flow/route.tcl $(FLOW_COMMON)
+STAMP_FILES_handoff = flow/handoff.tcl $(FLOW_COMMON)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -122,6 +123,27 @@ $(GDS): $(FLOW_DIR)/route.odb scripts/stream_gds.py
 		-r scripts/stream_gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	tail -1 $(FLOW_DIR)/gds.log
 
+# hand-off views: GDS, abstract LEF, netlist and SDC, with Liberty and SPEF at SS and FF
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_SLOW := $(addprefix $(HANDOFF_DIR)/,nwp.lef nwp.v nwp.sdc nwp_slow.lib nwp_slow.spef)
+HANDOFF_FAST := $(addprefix $(HANDOFF_DIR)/,nwp_fast.lib nwp_fast.spef)
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/nwp.gds $(HANDOFF_SLOW) $(HANDOFF_FAST)
+	@for view in $^; do test -s $$view || { echo "hand-off: $$view is empty"; exit 1; }; done
+	ls -l $^
+
+# one session a corner, since a view written with both corners loaded mixes them
+$(HANDOFF_SLOW) &: $(FLOW_DIR)/route.odb $(call stamp,handoff)
+	HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_slow.log)
+
+$(HANDOFF_FAST) &: $(FLOW_DIR)/route.odb $(call stamp,handoff)
+	HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_fast.log)
+
+$(HANDOFF_DIR)/nwp.gds: $(GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
 # clock insertion delay and skew of a stage, one corner a session
 SKEW_STAGE ?= route
 SKEW_PARASITICS ?= extracted
@@ -163,6 +185,15 @@ test:
 # what every landing must pass
 ci: test xcheck check-floorplan paths early scan-flush check-route equiv
 
+# The whole sign-off: the flow to GDS, the project's own checks, then sign-off's run. Its ASAP7 timing
+# needs about 36 GB at 90,000 cells, so it runs on four cores.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff: handoff check-route scan-flush xcheck check-floorplan equiv skew
+	scripts/slvt_share $(FLOW_DIR)/route.def
+	signoff run signoff/nwp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nwp
+
 # small picture of the placed layout for the README
 picture: $(FLOW_DIR)/place.odb scripts/layout_picture.tcl
 	$(call picture,$(FLOW_DIR)/place.def,doc/layout.png)
@@ -182,14 +213,14 @@ xcheck:
 	$(call simulate_rtl_check,$(XCHECK_DIR)/files.f,nwp_xcheck_tb,$(XCHECK_DIR)/xcheck.log)
 	scripts/bench_verdict XCHECK $(XCHECK_DIR)/xcheck.log
 
-# scan shift through every chain of the placed netlist
+# scan shift through every chain of the routed netlist
 FLUSH_DIR ?= $(DFT_DIR)/flush
-FLUSH_DB ?= $(FLOW_DIR)/place.odb
-FLUSH_NETLIST ?= $(FLUSH_DIR)/nwp_place.v
+FLUSH_DB ?= $(FLOW_DIR)/route.odb
+FLUSH_NETLIST ?= $(FLUSH_DIR)/nwp_netlist.v
 
 scan-flush: $(FLUSH_DB)
 	mkdir -p $(FLUSH_DIR)
-	DESIGN_DB=$(FLUSH_DB) NETLIST_FILE=$(FLUSH_DIR)/nwp_place.v CHAINS_FILE=$(FLUSH_DIR)/chains.txt \
+	DESIGN_DB=$(FLUSH_DB) NETLIST_FILE=$(FLUSH_DIR)/nwp_netlist.v CHAINS_FILE=$(FLUSH_DIR)/chains.txt \
 		ORDER_FILE=$(FLUSH_DIR)/chain_order.txt $(call layout_read,scripts/scan_netlist.tcl,$(FLUSH_DIR)/netlist.log)
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(DFT_THREADS) scripts/cell_models $(FLUSH_DIR)/cells.v
 	printf '%s\n' $(FLUSH_DIR)/cells.v tb/nwp_cell_models.sv $(wildcard rtl/models/*.sv) $(FLUSH_NETLIST) \

@@ -112,13 +112,19 @@ set channel [open $order_file w]
 puts $channel [join $order "\n"]
 close $channel
 
-# Taps have no function and no simulation model, so they are dropped before the netlist is written.
-set taps 0
+# Taps, fill and decap cells have no function and no simulation model, so they are dropped
+# before the netlist is written.
+set dropped 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} {
+  set master [$inst getMaster]
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+  }
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP_POST} || !$signal_pins} {
     odb::dbInst_destroy $inst
-    incr taps
+    incr dropped
   }
 }
 write_verilog $netlist_file
-puts "wrote $netlist_file without $taps taps"
+puts "wrote $netlist_file without $dropped taps, fill and decap cells"
