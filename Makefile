@@ -194,9 +194,9 @@ signoff: handoff check-route scan-flush xcheck check-floorplan equiv skew
 	scripts/slvt_share $(FLOW_DIR)/route.def
 	signoff run signoff/nwp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nwp
 
-# small picture of the placed layout for the README
-picture: $(FLOW_DIR)/place.odb scripts/layout_picture.tcl
-	$(call picture,$(FLOW_DIR)/place.def,doc/layout.png)
+# small picture of the routed layout for the README
+picture: $(FLOW_DIR)/route.odb scripts/layout_picture.tcl
+	$(call picture,$(FLOW_DIR)/route.def,doc/layout.png)
 
 # the project's own simulation checks
 DFT_DIR ?= build/dft

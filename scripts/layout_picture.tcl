@@ -7,9 +7,9 @@ foreach lef $lef_files {
 }
 read_def $::env(DEF_FILE)
 
-# cells and macros, without the supply rails and mesh
+# cells, macros and the wires of M5 to M7, without the lower layers and the mesh
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.2 {*}$hidden $::env(IMAGE_FILE)
