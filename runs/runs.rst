@@ -138,7 +138,35 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 0
      - 84,158 logic cells
+   * - R14
+     - scan chains reordered by clock leaf, delay cells for hold
+     - detailed route
+     - +37.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 102,475 cells, 62.6% of the L's core
+   * - R15
+     - whole sign-off on R12, cut off at 56 minutes
+     - sign-off, partial
+     - +50.8
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 84,158 logic cells
+   * - R16
+     - whole sign-off on R14, both modes
+     - sign-off
+     - +50.3
+     - 0
+     - +5.1
+     - 0
+     - 0 router, 789 deck markers
+     - 84,158 logic cells, 17,794 um²
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
-(R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), and
+(R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
+``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), and
 ``checks_seen_failing.rst`` for the project's own checks.
