@@ -1,4 +1,4 @@
-# Power grid: rails on M1 and M2, M5 straps over the whole core, mesh on M8 and M9, pins on M9
+# Power grid: rails on M1 and M2, M5 straps over the whole core, M6 to M9 mesh, pins on M9
 
 source [file join [file dirname [info script]] settings.tcl]
 load_stage pins
@@ -17,12 +17,19 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
   -offset [expr {$m5_strap_pitch / 2}]
+
+# mesh
+# M6 runs under each M8 strap and M7 under each M9 strap, so every via joins two adjacent layers.
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The default via arrays break the deck's cut spacing above M5, hence the cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_v7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
 
 # macros: their M4 supply pins meet the M5 straps that cross them

@@ -83,7 +83,12 @@ set m5_strap_pitch 5.4
 # At a 21.6 um mesh pitch the bottom rows of the east channels read 4.3% of drop; at 10.8, 1.9%.
 set mesh_width 1.6
 set mesh_pitch 10.8
+# M6 and M7 straps lie under the mesh straps so that no via stacks from M8 down to M5. A stack left
+# M6 pads 1.536 um tall, over the 0.64 um maximum, and V7 cuts short of M7 enclosure.
+set m6_strap_width 0.288
+set m7_strap_width 0.544
 set cut_pitch_v6 0.078
+set cut_pitch_v7 0.078
 set cut_pitch_v8 0.114
 
 # routing
