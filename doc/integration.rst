@@ -136,7 +136,7 @@ In ``func`` the chip holds ``scan_en`` at 0, and the scan flops take their funct
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``, with the block's supply pins on M9. The rails run on M1 and M2 along the rows. M5 straps at a 5.4 um pitch cover the whole core, macros and channels included, and the macros' M4 supply pins meet them. The main mesh is on M8 and M9, with straps 1.6 um wide at a 10.8 um pitch, and the M9 straps run north to south. The grid stops at the notch.
+The supply nets are ``VDD`` and ``VSS``, with the block's supply pins on M9. The rails run on M1 and M2 along the rows. M5 straps at a 5.4 um pitch cover the whole core, macros and channels included, and the macros' M4 supply pins meet them. The main mesh is on M8 and M9, with straps 1.6 um wide at a 10.8 um pitch, and the M9 straps run north to south. M6 straps (0.288 um) lie under the M8 straps and M7 straps (0.544 um) under the M9 straps, so that each via joins two adjacent layers. A stacked via from M8 down to M5 would leave an M6 pad taller than the rules allow. The grid stops at the notch.
 
 Sign-off assumes that the chip feeds both rails from a bump array over the block, and the chip must provide it as follows:
 
@@ -149,7 +149,7 @@ Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 
 Routing over the block
 ----------------------
 
-Signals use M1 to M7 inside the block, and the router takes M2 to M7, with the clock trees on M4 to M7. M8 and M9 carry the block's power mesh. No layer is left free over the L, and chip signals should be routed around it. The macros block M1 to M4, and the block's own buses cross them on M5 to M7.
+Signals use M1 to M7 inside the block, and the router takes M2 to M7, with the clock trees on M4 to M7. M8 and M9 carry the block's power mesh, and the grid's M6 and M7 straps take about 7% and 12% of those layers' tracks. No layer is left free over the L, and chip signals should be routed around it. The macros block M1 to M4, and the block's own buses cross them on M5 to M7.
 
 Hand-off views
 --------------

@@ -155,7 +155,7 @@ Signals route on M1 to M7. M8 and M9 carry power.
 Power
 -----
 
-Rails are on M1 and M2 and the main mesh on M8 and M9. M5 straps at a regular pitch cover the whole core, the macros and every channel included, so that channel rows and the macros' M4 pins reach the mesh. The block's supply pins are on M9, where the chip's grid feeds it. The block is one level inside the chip, and its share of the chip's drop budget is the 3% per rail that the specification gives it. The simulated power of the workload is taken with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro.
+Rails are on M1 and M2 and the main mesh on M8 and M9, with M6 and M7 straps under the mesh straps so that every via joins two adjacent layers. M5 straps at a regular pitch cover the whole core, the macros and every channel included, so that channel rows and the macros' M4 pins reach the mesh. The block's supply pins are on M9, where the chip's grid feeds it. The block is one level inside the chip, and its share of the chip's drop budget is the 3% per rail that the specification gives it. The simulated power of the workload is taken with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro.
 
 Late changes
 ------------

@@ -165,8 +165,17 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 0 router, 789 deck markers
      - 84,158 logic cells, 17,794 um²
+   * - R17
+     - M6 and M7 straps in the power grid
+     - detailed route, sign-off drc
+     - +60.8
+     - 0
+     - +7.4
+     - 0
+     - 0 router, 0 deck markers beyond the stock rules
+     - 101,270 cells, 62.7% of the L's core
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
 (R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
-``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), and
+``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), ``r17_grid_straps.rst`` (R17), and
 ``checks_seen_failing.rst`` for the project's own checks.
