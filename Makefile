@@ -30,6 +30,8 @@ STAMP_FILES_place = flow/place.tcl $(FLOW_COMMON)
 STAMP_FILES_cts = flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 STAMP_FILES_global_route = flow/global_route.tcl $(FLOW_COMMON)
 STAMP_FILES_route = flow/route.tcl $(FLOW_COMMON)
+STAMP_FILES_eco = flow/eco_hold.tcl $(FLOW_COMMON)
+STAMP_FILES_final_timing = flow/final_timing.tcl $(FLOW_COMMON)
 STAMP_FILES_handoff = flow/handoff.tcl $(FLOW_COMMON)
 
 $(STAMPS)/%.sha: FORCE
@@ -40,7 +42,7 @@ $(STAMPS)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts global_route route gds skew paths model check-floorplan early test ci picture
+.PHONY: synth floorplan place cts global_route route final gds skew paths model check-floorplan early test ci picture
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -98,16 +100,28 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb $(call stamp,global_route) scr
 	scripts/congestion_map $(FLOW_DIR)/global_route.segments $(FLOW_DIR)/cts.def $(FLOW_DIR)/congestion.png \
 		| tee $(FLOW_DIR)/congestion.txt
 
-# antennas, fill and detailed routing; route.def is the design that sign-off reads
+# antennas, fill and detailed routing
 route: $(FLOW_DIR)/route.odb
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb $(call stamp,route)
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
 
-# router markers and slack of the routed design, against signoff/pending
+# hold ECO on the routed design; final.def is the design that sign-off reads
+final: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(call stamp,eco)
+	$(call layout,flow/eco_hold.tcl,$(FLOW_DIR)/eco.log)
+
+# timing of the final design, one corner a session
+FINAL_TIMING := $(FLOW_DIR)/final_timing_slow.log $(FLOW_DIR)/final_timing_fast.log
+
+$(FLOW_DIR)/final_timing_%.log: $(FLOW_DIR)/final.odb $(call stamp,final_timing)
+	TIMING_CORNER=$* $(call layout,flow/final_timing.tcl,$@)
+
+# router markers and slack of the final design, against signoff/pending
 .PHONY: check-route
-check-route: $(FLOW_DIR)/route.odb
-	scripts/check_route $(FLOW_DIR)/route.log signoff/pending
+check-route: $(FLOW_DIR)/final.odb $(FINAL_TIMING)
+	scripts/check_route $(FLOW_DIR)/eco.log $(FINAL_TIMING) signoff/pending
 
 # GDS: the routed DEF with the cells' layouts, by the platform's KLayout technology and layer map
 GDS := $(FLOW_DIR)/nwp.gds
@@ -117,8 +131,8 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 
 gds: $(GDS)
 
-$(GDS): $(FLOW_DIR)/route.odb scripts/stream_gds.py
-	klayout -zz -rd design_def=$(FLOW_DIR)/route.def -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(GDS): $(FLOW_DIR)/final.odb scripts/stream_gds.py
+	klayout -zz -rd design_def=$(FLOW_DIR)/final.def -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd top=nwp -rd allow_empty='fakeram.*' \
 		-r scripts/stream_gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	tail -1 $(FLOW_DIR)/gds.log
@@ -134,10 +148,10 @@ handoff: $(HANDOFF_DIR)/nwp.gds $(HANDOFF_SLOW) $(HANDOFF_FAST)
 	ls -l $^
 
 # one session a corner, since a view written with both corners loaded mixes them
-$(HANDOFF_SLOW) &: $(FLOW_DIR)/route.odb $(call stamp,handoff)
+$(HANDOFF_SLOW) &: $(FLOW_DIR)/final.odb $(call stamp,handoff)
 	HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_slow.log)
 
-$(HANDOFF_FAST) &: $(FLOW_DIR)/route.odb $(call stamp,handoff)
+$(HANDOFF_FAST) &: $(FLOW_DIR)/final.odb $(call stamp,handoff)
 	HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_fast.log)
 
 $(HANDOFF_DIR)/nwp.gds: $(GDS)
@@ -145,7 +159,7 @@ $(HANDOFF_DIR)/nwp.gds: $(GDS)
 	cp $< $@
 
 # clock insertion delay and skew of a stage, one corner a session
-SKEW_STAGE ?= route
+SKEW_STAGE ?= final
 SKEW_PARASITICS ?= extracted
 
 skew: $(FLOW_DIR)/$(SKEW_STAGE).odb scripts/clock_skew.tcl
@@ -191,12 +205,12 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
 signoff: handoff check-route scan-flush xcheck check-floorplan equiv skew
-	scripts/slvt_share $(FLOW_DIR)/route.def
+	scripts/slvt_share $(FLOW_DIR)/final.def
 	signoff run signoff/nwp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nwp
 
 # small picture of the routed layout for the README
-picture: $(FLOW_DIR)/route.odb scripts/layout_picture.tcl
-	$(call picture,$(FLOW_DIR)/route.def,doc/layout.png)
+picture: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
+	$(call picture,$(FLOW_DIR)/final.def,doc/layout.png)
 
 # the project's own simulation checks
 DFT_DIR ?= build/dft
@@ -215,7 +229,7 @@ xcheck:
 
 # scan shift through every chain of the routed netlist
 FLUSH_DIR ?= $(DFT_DIR)/flush
-FLUSH_DB ?= $(FLOW_DIR)/route.odb
+FLUSH_DB ?= $(FLOW_DIR)/final.odb
 FLUSH_NETLIST ?= $(FLUSH_DIR)/nwp_netlist.v
 
 scan-flush: $(FLUSH_DB)
@@ -229,8 +243,8 @@ scan-flush: $(FLUSH_DB)
 	scripts/bench_verdict FLUSH $(FLUSH_DIR)/flush.log
 
 # the last layout netlist against the RTL, with scan held off
-EQUIV_STAGES := floorplan pins pdn scan global_place stitch spares place cts global_route route
-EQUIV_DB ?= $(or $(lastword $(wildcard $(EQUIV_STAGES:%=$(FLOW_DIR)/%.odb))),$(FLOW_DIR)/route.odb)
+EQUIV_STAGES := floorplan pins pdn scan global_place stitch spares place cts global_route route final
+EQUIV_DB ?= $(or $(lastword $(wildcard $(EQUIV_STAGES:%=$(FLOW_DIR)/%.odb))),$(FLOW_DIR)/final.odb)
 EQUIV_DIR ?= $(or $(realpath build),$(CURDIR)/build)/eq
 
 .PHONY: equiv

@@ -17,7 +17,7 @@ switch -- $corner {
 set_thread_count $thread_count
 define_corners $corner
 foreach file $corner_liberty_files { read_liberty -corner $corner $file }
-read_db $flow_dir/route.odb
+read_db $flow_dir/final.odb
 
 # parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

@@ -135,6 +135,8 @@ set hold_buffer_percent 40
 # Hold repair alone may use the kit's delay cells, which the general bar on *xp* cells would
 # keep out. One of them replaces a chain of three to five BUFx2 ahead of an SRAM input.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The routed design's hold ECO, timed at FF alone, aims a little past zero.
+set eco_hold_margin 2
 
 # stages
 proc read_libraries {} {

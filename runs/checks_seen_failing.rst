@@ -26,8 +26,12 @@ inputs were copies under ``build/``, never committed.
      - a database with one scan input disconnected
      - ``chain 5: net ... leads to 0 scan inputs or outputs``
    * - ``scripts/check_route``
-     - a copy of the route log with 3 router markers, and one without its timing line
-     - ``FAIL router markers: 3``, and ``no single extracted timing line``, exit 1 both
+     - a copy of the route log with 3 router markers, and one without its timing line; after the
+       hold ECO stage, a copy of the FF timing log with a WNS of -3.0 ps, and a copy of the SS
+       timing log without its setup line
+     - ``FAIL router markers: 3``, and ``no single extracted timing line``; then ``FAIL hold at
+       FF alone on extracted wires: WNS -3.0 ps`` and ``no single line of setup at SS``, exit 1 in
+       all four
    * - ``scripts/clock_skew.tcl``
      - the placed database, which has no clock tree
      - ``clk drives 14927 pins straight from its port, so no tree stands at place``

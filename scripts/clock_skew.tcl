@@ -1,5 +1,5 @@
 # Clock insertion delay and skew of one stage at one corner, one corner a session
-# usage (make skew): SKEW_STAGE=route SKEW_CORNER=slow|typical|fast SKEW_PARASITICS=extracted SKEW_OUT=FILE
+# usage (make skew): SKEW_STAGE=final SKEW_CORNER=slow|typical|fast SKEW_PARASITICS=extracted SKEW_OUT=FILE
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 

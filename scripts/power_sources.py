@@ -9,7 +9,7 @@ BUMP_PAD = 16.0
 BUMP_X0 = 12.5
 BUMP_Y0 = 12.5
 
-def_path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/route.def"
+def_path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.def"
 try:
     text = open(def_path).read()
 except OSError as error:

@@ -4,14 +4,14 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/nwp.v"
-def = "build/flow/route.def"
+def = "build/flow/final.def"
 gds = "build/flow/nwp.gds"
 
 # power: the chip feeds both rails from a bump array over the block, 25 um apart in a checkerboard
 # with 16 um pads, so each bump feeds the M9 straps of its rail under its pad. No bump lands in
 # the notch, which belongs to the transport engine.
 [power]
-# written by scripts/power_sources.py from build/flow/route.def
+# written by scripts/power_sources.py from build/flow/final.def
 sources.VDD = [["M9", 19.980, 12.500], ["M9", 9.180, 12.500], ["M9", 63.180, 12.500], ["M9", 117.180, 12.500], ["M9", 106.380, 12.500], ["M9", 160.380, 12.500], ["M9", 214.380, 12.500], ["M9", 268.380, 12.500], ["M9", 257.580, 12.500], ["M9", 311.580, 12.500], ["M9", 41.580, 37.500], ["M9", 30.780, 37.500], ["M9", 84.780, 37.500], ["M9", 138.780, 37.500], ["M9", 192.780, 37.500], ["M9", 181.980, 37.500], ["M9", 235.980, 37.500], ["M9", 289.980, 37.500], ["M9", 343.980, 37.500], ["M9", 333.180, 37.500], ["M9", 19.980, 62.500], ["M9", 9.180, 62.500], ["M9", 63.180, 62.500], ["M9", 117.180, 62.500], ["M9", 106.380, 62.500], ["M9", 160.380, 62.500], ["M9", 214.380, 62.500], ["M9", 268.380, 62.500], ["M9", 257.580, 62.500], ["M9", 311.580, 62.500], ["M9", 41.580, 87.500], ["M9", 30.780, 87.500], ["M9", 84.780, 87.500], ["M9", 138.780, 87.500], ["M9", 192.780, 87.500], ["M9", 181.980, 87.500], ["M9", 235.980, 87.500], ["M9", 289.980, 87.500], ["M9", 343.980, 87.500], ["M9", 333.180, 87.500], ["M9", 19.980, 112.500], ["M9", 9.180, 112.500], ["M9", 63.180, 112.500], ["M9", 117.180, 112.500], ["M9", 106.380, 112.500], ["M9", 160.380, 112.500], ["M9", 214.380, 112.500], ["M9", 268.380, 112.500], ["M9", 257.580, 112.500], ["M9", 311.580, 112.500], ["M9", 41.580, 137.500], ["M9", 30.780, 137.500], ["M9", 84.780, 137.500], ["M9", 138.780, 137.500], ["M9", 19.980, 162.500], ["M9", 9.180, 162.500], ["M9", 63.180, 162.500], ["M9", 117.180, 162.500], ["M9", 106.380, 162.500], ["M9", 160.380, 162.500], ["M9", 41.580, 187.500], ["M9", 30.780, 187.500], ["M9", 84.780, 187.500], ["M9", 138.780, 187.500], ["M9", 19.980, 212.500], ["M9", 9.180, 212.500], ["M9", 63.180, 212.500], ["M9", 117.180, 212.500], ["M9", 106.380, 212.500], ["M9", 160.380, 212.500], ["M9", 41.580, 237.500], ["M9", 30.780, 237.500], ["M9", 84.780, 237.500], ["M9", 138.780, 237.500]]
 sources.VSS = [["M9", 36.180, 12.500], ["M9", 90.180, 12.500], ["M9", 144.180, 12.500], ["M9", 133.380, 12.500], ["M9", 187.380, 12.500], ["M9", 241.380, 12.500], ["M9", 230.580, 12.500], ["M9", 295.380, 12.500], ["M9", 284.580, 12.500], ["M9", 338.580, 12.500], ["M9", 14.580, 37.500], ["M9", 68.580, 37.500], ["M9", 57.780, 37.500], ["M9", 111.780, 37.500], ["M9", 165.780, 37.500], ["M9", 154.980, 37.500], ["M9", 219.780, 37.500], ["M9", 208.980, 37.500], ["M9", 262.980, 37.500], ["M9", 316.980, 37.500], ["M9", 306.180, 37.500], ["M9", 36.180, 62.500], ["M9", 90.180, 62.500], ["M9", 144.180, 62.500], ["M9", 133.380, 62.500], ["M9", 187.380, 62.500], ["M9", 241.380, 62.500], ["M9", 230.580, 62.500], ["M9", 295.380, 62.500], ["M9", 284.580, 62.500], ["M9", 338.580, 62.500], ["M9", 14.580, 87.500], ["M9", 68.580, 87.500], ["M9", 57.780, 87.500], ["M9", 111.780, 87.500], ["M9", 165.780, 87.500], ["M9", 154.980, 87.500], ["M9", 219.780, 87.500], ["M9", 208.980, 87.500], ["M9", 262.980, 87.500], ["M9", 316.980, 87.500], ["M9", 306.180, 87.500], ["M9", 36.180, 112.500], ["M9", 90.180, 112.500], ["M9", 144.180, 112.500], ["M9", 133.380, 112.500], ["M9", 187.380, 112.500], ["M9", 241.380, 112.500], ["M9", 230.580, 112.500], ["M9", 295.380, 112.500], ["M9", 284.580, 112.500], ["M9", 338.580, 112.500], ["M9", 14.580, 137.500], ["M9", 68.580, 137.500], ["M9", 57.780, 137.500], ["M9", 111.780, 137.500], ["M9", 165.780, 137.500], ["M9", 154.980, 137.500], ["M9", 36.180, 162.500], ["M9", 90.180, 162.500], ["M9", 144.180, 162.500], ["M9", 133.380, 162.500], ["M9", 14.580, 187.500], ["M9", 68.580, 187.500], ["M9", 57.780, 187.500], ["M9", 111.780, 187.500], ["M9", 165.780, 187.500], ["M9", 154.980, 187.500], ["M9", 36.180, 212.500], ["M9", 90.180, 212.500], ["M9", 144.180, 212.500], ["M9", 133.380, 212.500], ["M9", 14.580, 237.500], ["M9", 68.580, 237.500], ["M9", 57.780, 237.500], ["M9", 111.780, 237.500], ["M9", 165.780, 237.500], ["M9", 154.980, 237.500]]
 
