@@ -144,7 +144,7 @@ Sign-off assumes that the chip feeds both rails from a bump array over the block
 - the first bump centred 12.5 um from the block's south-west corner in x and y and carrying ``VDD``, with the rails alternating in a checkerboard from there
 - no bump over the notch, which belongs to the transport engine
 
-Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 ``VDD`` and 78 ``VSS`` source points. The block's static drop limit is 3% on each rail. It is the block's share of the chip's budget and is counted from the bumps down. The drop up to the bumps belongs to the chip. The drop is computed on the simulated power of the workload with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro (67 mW for the 18 macros, an estimate). Sign-off's drop check on the routed design (run R16) gives 2.64% on ``VDD`` (18.5 mV) and 1.74% on ``VSS``, with 164.3 mW at TT.
+Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 ``VDD`` and 78 ``VSS`` source points. The block's static drop limit is 3% on each rail. It is the block's share of the chip's budget and is counted from the bumps down. The drop up to the bumps belongs to the chip. The drop is computed on the simulated power of the workload with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro (67 mW for the 18 macros, an estimate). Sign-off's drop check on the final design (run R19) gives 2.34% on ``VDD`` (16.4 mV) and 1.78% on ``VSS``, with 164.0 mW at TT.
 
 Routing over the block
 ----------------------
@@ -163,13 +163,13 @@ The views are built by ``make handoff`` under ``build/``.
    * - View
      - Content
    * - GDS
-     - the routed layout with the standard cells' layouts merged. The two SRAM masters are empty cells, because the kit has no layout for them.
+     - the final layout with the standard cells' layouts merged. The two SRAM masters are empty cells, because the kit has no layout for them.
    * - Abstract LEF
      - the footprint, pins and obstructions for placement and routing at the chip level
    * - Liberty, SS and FF
      - port timing of the block, SS for setup and FF for hold
    * - Netlist
-     - the routed netlist, with scan flops, stitched chains and port buffers
+     - the final netlist, with scan flops, stitched chains, port buffers and the hold ECO's cells
    * - SPEF, SS and FF
      - parasitics extracted from the routed design, one file a corner. ASAP7 has one set of wire values, so the two differ only in rounding.
    * - SDC
@@ -179,4 +179,4 @@ Each Liberty view is written in a session that loads its corner alone, because w
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram7_128x64``. The kit has no usable simulation model for them, so the project's own macro models stand in, and their timing views are typical only. The constraints derate them by 10%, on delays and on setup and hold checks. Every timing and power figure that rests on them, in these notes and in the Liberty views, is an estimate.
 
-The block is not signed off yet. In the whole sign-off run R16 on the routed design, setup slack is +50.3 ps at SS and hold slack +5.1 ps at FF in both modes, with the SRAM paths as estimates, and LVS, power, IR drop and gate-level simulation pass. DRC fails on the power grid's stacked vias between M8 and M5, whose M6 pads are taller than the rules allow. The grid will gain M6 and M7 straps, which changes the block's M6 and M7 blockages in the LEF. The open items stand in ``signoff/pending``.
+The base design is signed off. The whole sign-off run R19 on the final design gave SIGNOFF PASS, with setup slack of +75.1 ps at SS and hold slack of +7.2 ps at FF in both modes, the SRAM paths being estimates. The final design is the routed one after a hold ECO that added 1,116 hold cells. The abstract LEF blocks M1 to M9 over the whole L, so the grid's M6 and M7 straps change nothing that the chip sees. The one open item, the completion latency of a fused pair, stands in ``signoff/pending``.

@@ -174,8 +174,27 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 0 router, 0 deck markers beyond the stock rules
      - 101,270 cells, 62.7% of the L's core
+   * - R18
+     - whole sign-off on R17, both modes
+     - sign-off
+     - +75.1
+     - hold -1.6
+     - -1.1
+     - 0
+     - 0
+     - 84,158 logic cells, 17,803 um²
+   * - R19
+     - hold ECO at FF alone, whole sign-off, SIGNOFF PASS
+     - sign-off
+     - +75.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 84,158 logic cells, 17,869 um²
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
 (R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
-``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), ``r17_grid_straps.rst`` (R17), and
+``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), ``r17_grid_straps.rst`` (R17),
+``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), and
 ``checks_seen_failing.rst`` for the project's own checks.
