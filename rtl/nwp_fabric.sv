@@ -548,7 +548,8 @@ module nwp_fabric
     stage_partner <= lookup_partner;
     stage_nsidx <= lookup_nsidx;
     stage_sends <= lookup_sends;
-    stage_context <= !(stage_valid && stage_pair);
+    // A pair's partner read is also the own read of the next response when that response is the partner.
+    stage_context <= !(stage_valid && stage_pair) || stage_partner == lookup_slot;
   end
 
   // stage 2, the partner's record comes through the shared read
@@ -681,7 +682,7 @@ module nwp_fabric
       context_second_status <= '0;
     end else begin
       context_first.valid <= response_read_valid;
-      context_first.own <= !(stage_valid && stage_pair) && rx_valid;
+      context_first.own <= rx_valid && (!(stage_valid && stage_pair) || stage_partner == lookup_slot);
       context_first.complete <= (stage_valid && stage_pair) ? complete_partner : sequence_read;
       if (stage_valid && stage_pair) begin
         context_first.status <= read_status;

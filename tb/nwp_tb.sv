@@ -714,9 +714,9 @@ module nwp_tb;
         worst_remote = command.cq_valid_cycle - command.response_cycle;
     end
 
-    // Fused pairs complete on their later response. The answers are scheduled, spaced apart in
-    // either order for the figure and on consecutive cycles for a note.
-    for (int i = 0; i < 3; i++) begin
+    // Fused pairs complete on their later response. The answers are scheduled spaced apart in
+    // either order, and on consecutive cycles.
+    for (int i = 0; i < 4; i++) begin
       longint decided;
       longint start;
       stored = write_command(5, 1, 64'(3000 + i * 64), 3);
@@ -732,19 +732,14 @@ module nwp_tb;
       submit(write_half);
       wait_sent(write_half);
       start = cycle + 10;
-      compare.response_at = i == 1 ? start : start + (i == 0 ? 12 : 1);
-      write_half.response_at = i == 1 ? start + 12 : start;
+      compare.response_at = start + (i == 0 ? 12 : i == 2 ? 1 : 0);
+      write_half.response_at = start + (i == 1 ? 12 : i == 3 ? 1 : 0);
       compare.response_held = 1'b0;
       write_half.response_held = 1'b0;
       wait_done(write_half);
       wait_done(compare);
       wait_idle();
       decided = compare.response_cycle > write_half.response_cycle ? compare.response_cycle : write_half.response_cycle;
-      if (i == 2) begin
-        note($sformatf("fused pair answered on consecutive cycles: completions %0d and %0d cycles after the later answer",
-                       compare.cq_valid_cycle - decided, write_half.cq_valid_cycle - decided));
-        continue;
-      end
       if (compare.cq_valid_cycle - decided > worst_remote)
         worst_remote = compare.cq_valid_cycle - decided;
       if (write_half.cq_valid_cycle - decided > worst_remote)
