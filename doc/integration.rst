@@ -144,7 +144,7 @@ Sign-off assumes that the chip feeds both rails from a bump array over the block
 - the first bump centred 12.5 um from the block's south-west corner in x and y and carrying ``VDD``, with the rails alternating in a checkerboard from there
 - no bump over the notch, which belongs to the transport engine
 
-Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 ``VDD`` and 78 ``VSS`` source points. The block's static drop limit is 3% on each rail. It is the block's share of the chip's budget and is counted from the bumps down. The drop up to the bumps belongs to the chip. The drop is computed on the simulated power of the workload with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro (67 mW for the 18 macros, an estimate). Sign-off's drop check on the final design (run R19) gives 2.34% on ``VDD`` (16.4 mV) and 1.78% on ``VSS``, with 164.0 mW at TT.
+Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 ``VDD`` and 78 ``VSS`` source points. The block's static drop limit is 3% on each rail. It is the block's share of the chip's budget and is counted from the bumps down. The drop up to the bumps belongs to the chip. The drop is computed on the simulated power of the workload with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro (67 mW for the 18 macros, an estimate). Sign-off's drop check on the final design (run R20) gives 2.24% on ``VDD`` (15.7 mV) and 1.79% on ``VSS``, with 163.8 mW at TT.
 
 Routing over the block
 ----------------------
@@ -179,4 +179,4 @@ Each Liberty view is written in a session that loads its corner alone, because w
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram7_128x64``. The kit has no usable simulation model for them, so the project's own macro models stand in, and their timing views are typical only. The constraints derate them by 10%, on delays and on setup and hold checks. Every timing and power figure that rests on them, in these notes and in the Liberty views, is an estimate.
 
-The base design is signed off. The whole sign-off run R19 on the final design gave SIGNOFF PASS, with setup slack of +75.1 ps at SS and hold slack of +7.2 ps at FF in both modes, the SRAM paths being estimates. The final design is the routed one after a hold ECO that added 1,116 hold cells. The abstract LEF blocks M1 to M9 over the whole L, so the grid's M6 and M7 straps change nothing that the chip sees. The one open item, the completion latency of a fused pair, stands in ``signoff/pending``.
+The base design is signed off. The whole sign-off run R20 on the final design gave SIGNOFF PASS, with setup slack of +51.7 ps at SS and hold slack of +7.9 ps at FF in both modes, the SRAM paths being estimates. The final design is the routed one after a hold ECO that added 413 hold cells. The abstract LEF blocks M1 to M9 over the whole L, so the grid's M6 and M7 straps change nothing that the chip sees. No item is open.

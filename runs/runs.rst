@@ -192,9 +192,18 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 0
      - 84,158 logic cells, 17,869 um²
+   * - R20
+     - fused pair latency fixed in the RTL, flow and whole sign-off again, SIGNOFF PASS
+     - sign-off
+     - +51.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 84,371 logic cells, 17,842 um²
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
 (R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
 ``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), ``r17_grid_straps.rst`` (R17),
-``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), and
+``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), and
 ``checks_seen_failing.rst`` for the project's own checks.
