@@ -76,3 +76,9 @@ max = 7
 [[goal]]
 figure = "bench_remote_latency_cycles"
 max = 7
+
+# outline at RTL freeze: the L whose core the synthesized cells and macros fill to the
+# specification's starting 56%, a 352.944 x 254.88 um bounding box with its northeast quarter removed
+[[goal]]
+figure = "die_area_um2"
+max = 90000
