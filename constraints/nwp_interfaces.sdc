@@ -10,16 +10,17 @@ set ring_inputs [get_ports ring_in_*]
 set ring_outputs [get_ports ring_out_*]
 
 # drivers and loads
-# The host front end sits across the chip, so its pins see a strong repeater and a long wire.
-# The transport engine abuts both notch edges, so its flops are a short wire away.
-# Ring frames come from and go to the neighbouring node on the chip's ring.
+# Each interface is timed with the weakest driver of its class, so that the chip may use any driver
+# of that class. The host front end reaches the block through BUFx4-class repeaters and about
+# 100 um of wire. The transport engine abuts both notch edges, and the neighbouring ring node's
+# flops drive the ring pins through a short wire.
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n ring_rst_n ring_id* scan_en scan_in*}]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y $host_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $host_inputs
 set_load 12 $host_outputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $fabric_inputs
 set_load 4 $fabric_outputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $ring_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $ring_inputs
 set_load 6 $ring_outputs
 set_load 6 [get_ports scan_out*]
 
