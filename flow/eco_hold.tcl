@@ -1,22 +1,22 @@
-# Hold ECO on the routed design, timed at FF alone, then incremental routing
+# Hold ECO on the routed design, timed at FF alone with sign-off's parasitics, then incremental routing
 
 source [file join [file dirname [info script]] settings.tcl]
 
 # fast corner alone
 # With both corners in one session the port budgets' reference registers were chosen on mixed
-# arrivals, and the flow read hold on the fabric response inputs about 8 ps better than sign-off,
-# which times one corner at a time. Here FF is loaded alone, so the budgets follow its tree.
+# arrivals, so FF is loaded alone and the budgets follow its tree. The wires are read from sign-off's
+# extraction of the routed stage, since the flow's own extraction read hold up to 1 ps apart from it.
 set_thread_count $thread_count
 define_corners fast
 foreach file $liberty_files_fast { read_liberty -corner fast $file }
 read_db $flow_dir/route.odb
-read_constraints_after_tree
+read_constraints_after_tree 1
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_signoff_parasitics $flow_dir/route_signoff fast
 set before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 puts [format "eco: hold at FF alone before repair, WNS %.1f ps" $before]
 
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -max_buffer_percent 1
 set_dont_use $hold_delay_cells
 detailed_placement
 foreach inst [$block getInsts] {

@@ -12,7 +12,7 @@ set_thread_count $thread_count
 define_corners $corner
 foreach file $corner_liberty_files { read_liberty -corner $corner $file }
 read_db $flow_dir/final.odb
-read_constraints_after_tree
+read_constraints_after_tree 1
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 set scene [sta::find_scene $corner]

@@ -135,8 +135,9 @@ set hold_buffer_percent 40
 # Hold repair alone may use the kit's delay cells, which the general bar on *xp* cells would
 # keep out. One of them replaces a chain of three to five BUFx2 ahead of an SRAM input.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# The routed design's hold ECO, timed at FF alone, aims a little past zero.
-set eco_hold_margin 2
+# ECO stages on the routed design time with sign-off's own parasitics and the clock's 8 ps of hold
+# uncertainty, and pad only the ends that miss this margin.
+set eco_hold_margin 1
 
 # stages
 proc read_libraries {} {
@@ -167,12 +168,21 @@ proc load_corners {previous} {
 }
 
 # Clocks are propagated behind the tree, and port budgets follow its mean arrival, so the SDC is
-# read again once the tree stands.
-proc read_constraints_after_tree {} {
+# read again once the tree stands. The SRAM inputs keep their extra hold margin until the routes are laid.
+proc read_constraints_after_tree {{routed 0}} {
   set ::clock_tree_built 1
   foreach file $::sdc_files { read_sdc $file }
   set_propagated_clock [all_clocks]
-  set_clock_uncertainty -hold $::sram_hold_uncertainty [sram_clock_pins]
+  if {!$routed} {
+    set_clock_uncertainty -hold $::sram_hold_uncertainty [sram_clock_pins]
+  }
+}
+
+# sign-off's extraction of a routed stage, written by its parasitics check; one file serves every corner
+proc read_signoff_parasitics {folder corner} {
+  set spef $folder/parasitics/[dict get {slow SS fast FF} $corner].spef
+  if {![file exists $spef]} { error "no sign-off parasitics $spef" }
+  read_spef -corner $corner $spef
 }
 
 proc sram_clock_pins {} {
