@@ -100,7 +100,7 @@ Port timing
      - ``clk``
      - 430 ps
      - 492 ps
-     - ``BUFx8_ASAP7_75t_L``
+     - ``BUFx4_ASAP7_75t_L``
      - 12 fF
    * - ``fab_*``
      - ``clk``
@@ -112,8 +112,10 @@ Port timing
      - ``ring_clk``
      - 4.0 ns
      - 5.97 ns
-     - ``BUFx4_ASAP7_75t_L``
+     - ``BUFx2_ASAP7_75t_L`` (inputs)
      - 6 fF
+
+Each driver is the weakest of the class that the plan assumes for that interface, so the chip may drive a port with any buffer of that class or a stronger one. The host front end reaches the block through BUFx4-class repeaters, the transport engine drives the notch pins with BUFx4-class buffers, and the neighbouring ring node's BUFx2-class flops drive the ring inputs. The resets, the strap and the scan inputs are timed with a BUFx4.
 
 The outside figure is the input and output delay of the constraints, and the inside figure is what remains of the period after it and the 30 ps of setup uncertainty. Each host port is registered next to its pin, because the front end sits across the chip and leaves the block little of the period. The minimum delay is 0 on all ports. In ``shift`` the functional ports keep the same delays.
 
@@ -144,12 +146,12 @@ Sign-off assumes that the chip feeds both rails from a bump array over the block
 - the first bump centred 12.5 um from the block's south-west corner in x and y and carrying ``VDD``, with the rails alternating in a checkerboard from there
 - no bump over the notch, which belongs to the transport engine
 
-Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 ``VDD`` and 78 ``VSS`` source points. The block's static drop limit is 3% on each rail. It is the block's share of the chip's budget and is counted from the bumps down. The drop up to the bumps belongs to the chip. The drop is computed on the simulated power of the workload with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro (67 mW for the 18 macros, an estimate). Sign-off's drop check on the final design (run R20) gives 2.24% on ``VDD`` (15.7 mV) and 1.79% on ``VSS``, with 163.8 mW at TT.
+Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 ``VDD`` and 78 ``VSS`` source points. The chip joins a bump to the straps under it by V9 cuts from its Pad layer. The abstract LEF gives every M9 strap as a shape of the ``VDD`` or ``VSS`` pin and blocks M9 everywhere else over the L, 1 um clear of each strap, which is the wide-metal spacing. Nothing of the block lies on V9 or Pad, so a strap can be covered exactly from above. M1 to M8 are blocked over the whole L. The block's static drop limit is 3% on each rail. It is the block's share of the chip's budget and is counted from the bumps down. The drop up to the bumps belongs to the chip. The drop is computed on the simulated power of the workload with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro (67 mW for the 18 macros, an estimate). Sign-off's drop check on the final design (run R20) gives 2.24% on ``VDD`` (15.7 mV) and 1.79% on ``VSS``, with 163.8 mW at TT.
 
 Routing over the block
 ----------------------
 
-Signals use M1 to M7 inside the block, and the router takes M2 to M7, with the clock trees on M4 to M7. M8 and M9 carry the block's power mesh, and the grid's M6 and M7 straps take about 7% and 12% of those layers' tracks. No layer is left free over the L, and chip signals should be routed around it. The macros block M1 to M4, and the block's own buses cross them on M5 to M7.
+Signals use M1 to M7 inside the block, and the router takes M2 to M7, with the clock trees on M4 to M7. M8 and M9 carry the block's power mesh, and the grid's M6 and M7 straps take about 7% and 12% of those layers' tracks. No layer is left free over the L, and chip signals should be routed around it. Over the block the chip uses V9 and Pad for its bumps alone. The macros block M1 to M4, and the block's own buses cross them on M5 to M7.
 
 Hand-off views
 --------------
