@@ -42,7 +42,7 @@ $(STAMPS)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: synth floorplan place cts global_route route final gds skew paths model check-floorplan early test ci picture
+.PHONY: synth floorplan place cts global_route route final gds skew paths loop model check-floorplan early test ci picture
 .DELETE_ON_ERROR:
 
 # synthesis
@@ -106,10 +106,17 @@ route: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb $(call stamp,route)
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
 
+# sign-off's extraction of the routed design, which the hold ECO times with
+ROUTE_SIGNOFF := $(FLOW_DIR)/route_signoff
+ROUTE_PARASITICS := $(ROUTE_SIGNOFF)/parasitics/FF.spef
+
+$(ROUTE_PARASITICS): $(FLOW_DIR)/route.odb
+	$(call signoff_parasitics,signoff/nwp.toml,route,$(ROUTE_SIGNOFF))
+
 # hold ECO on the routed design; final.def is the design that sign-off reads
 final: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(call stamp,eco)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(ROUTE_PARASITICS) $(call stamp,eco)
 	$(call layout,flow/eco_hold.tcl,$(FLOW_DIR)/eco.log)
 
 # timing of the final design, one corner a session
@@ -142,9 +149,12 @@ HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_SLOW := $(addprefix $(HANDOFF_DIR)/,nwp.lef nwp.v nwp.sdc nwp_slow.lib nwp_slow.spef)
 HANDOFF_FAST := $(addprefix $(HANDOFF_DIR)/,nwp_fast.lib nwp_fast.spef)
 
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/nwp.gds $(HANDOFF_SLOW) $(HANDOFF_FAST)
+.PHONY: handoff handoff-base
+handoff: handoff-base eco2-handoff
+
+handoff-base: $(HANDOFF_DIR)/nwp.gds $(HANDOFF_SLOW) $(HANDOFF_FAST)
 	@for view in $^; do test -s $$view || { echo "hand-off: $$view is empty"; exit 1; }; done
+	scripts/check_abstract $(HANDOFF_DIR)/nwp.lef
 	ls -l $^
 
 # one session a corner, since a view written with both corners loaded mixes them
@@ -178,6 +188,15 @@ paths: $(FLOW_DIR)/paths.txt
 $(FLOW_DIR)/paths.txt: $(FLOW_DIR)/place.odb flow/report_paths.tcl
 	$(call layout,flow/report_paths.tcl,$(FLOW_DIR)/paths.log)
 
+# routed setup slack of the poster loop at SS, with sign-off's parasitics where a whole run left them
+LOOP_DB ?= $(FLOW_DIR)/final.odb
+LOOP_SPEF ?= $(wildcard $(SIGNOFF_OUT)/nwp/parasitics/SS.spef)
+
+loop: $(LOOP_DB) flow/report_loop.tcl
+	LOOP_DB=$(LOOP_DB) LOOP_SPEF=$(LOOP_SPEF) LOOP_OUT=$(basename $(LOOP_DB))_loop.txt \
+		$(call layout,flow/report_loop.tcl,$(basename $(LOOP_DB))_loop.log)
+	cat $(basename $(LOOP_DB))_loop.txt
+
 # floorplan and placement rules of the design
 check-floorplan: $(FLOW_DIR)/place.odb
 	scripts/check_floorplan $(FLOW_DIR)/place.def
@@ -197,20 +216,28 @@ test:
 	signoff run signoff/nwp.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # what every landing must pass
-ci: test xcheck check-floorplan paths early scan-flush check-route equiv
+ci: test xcheck check-floorplan paths early scan-flush check-route loop equiv
 
 # The whole sign-off: the flow to GDS, the project's own checks, then sign-off's run. Its ASAP7 timing
 # needs about 36 GB at 90,000 cells, so it runs on four cores.
 SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff
-signoff: handoff check-route scan-flush xcheck check-floorplan equiv skew
+.PHONY: signoff signoff-base
+signoff: signoff-base signoff-eco1 signoff-eco2
+
+signoff-base: handoff-base check-route scan-flush xcheck check-floorplan equiv skew
 	scripts/slvt_share $(FLOW_DIR)/final.def
 	signoff run signoff/nwp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nwp
 
 # small picture of the routed layout for the README
 picture: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
 	$(call picture,$(FLOW_DIR)/final.def,doc/layout.png)
+
+# $(call signoff_parasitics,CONFIG,STAGE,OUT): sign-off's parasitics check on a routed stage, whose
+# extraction the ECO stages read; its verdict must be a pass of the checks it ran
+signoff_parasitics = signoff run $(1) -D stage=$(2) --only parasitics -j $(SIGNOFF_JOBS) --out $(3) > $(3).log 2>&1; \
+	status=$$?; tail -1 $(3).log; test $$status -eq 0 && grep -q '^SIGNOFF PARTIAL' $(3).log \
+	&& test -s $(3)/parasitics/FF.spef || { tail -20 $(3).log; exit 1; }
 
 # the project's own simulation checks
 DFT_DIR ?= build/dft
@@ -246,16 +273,117 @@ scan-flush: $(FLUSH_DB)
 EQUIV_STAGES := floorplan pins pdn scan global_place stitch spares place cts global_route route final
 EQUIV_DB ?= $(or $(lastword $(wildcard $(EQUIV_STAGES:%=$(FLOW_DIR)/%.odb))),$(FLOW_DIR)/final.odb)
 EQUIV_DIR ?= $(or $(realpath build),$(CURDIR)/build)/eq
+EQUIV_HINTS ?= $(FLOW_DIR)/synth/stages
 
 .PHONY: equiv
 equiv:
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: rtl/files.f or design.json is missing"; exit 1; }
 	@test -f $(EQUIV_DB) || { echo "no stage database $(EQUIV_DB)"; exit 1; }
-	@test -f $(FLOW_DIR)/synth/stages/hints.lec || { echo "no synthesis stages in $(FLOW_DIR)/synth/stages"; exit 1; }
+	@test -f $(EQUIV_HINTS)/hints.lec || { echo "no synthesis stages in $(EQUIV_HINTS)"; exit 1; }
 	@echo "equivalence of $(EQUIV_DB) with the RTL at NUM_QP = $(NUM_QP)"
 	mkdir -p $(EQUIV_DIR)/in
 	$(call equivalence_reference,$(EQUIV_DIR),$(RTL_FILES))
 	DESIGN_DB=$(EQUIV_DB) NETLIST_FILE=$(EQUIV_DIR)/in/nwp_netlist.v \
 		$(call layout_read,scripts/equiv_netlist.tcl,$(EQUIV_DIR)/netlist.log)
-	$(call equivalence_job,$(EQUIV_DIR),$(realpath $(FLOW_DIR)/synth/stages))
+	$(call equivalence_job,$(EQUIV_DIR),$(realpath $(EQUIV_HINTS)))
 	$(call equivalence_check,$(EQUIV_DIR))
+
+# Late changes
+# Each ECO revision is a copy of the frozen tree with the patches of eco/ applied in order. Its layout
+# is the previous revision's routed database, changed by the ECO stage: the new RTL is synthesized,
+# the patch computed against the routed netlist, and the edits placed and routed. Each stage times
+# with the parasitics that the previous revision's whole sign-off run extracted.
+ECO_TREE_FILES := design.json rtl tb
+ECO_PATCHES_eco1 := eco/eco1_bench.patch eco/eco1_rtl.patch
+ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) eco/eco2_bench.patch eco/eco2_rtl.patch
+ECO_START_eco1 := base
+ECO_START_eco2 := eco1
+ECO_LIBERTY = $(filter-out %fakeram_256x128.lib %fakeram7_128x64.lib,$(EQUIV_LIBERTY))
+
+revision_dir = $(if $(filter base,$(1)),$(FLOW_DIR),build/$(1))
+revision_signoff = $(SIGNOFF_OUT)/$(if $(filter base,$(1)),nwp,nwp_$(1))
+
+define eco_revision
+STAMP_FILES_$(1)_tree = $$(ECO_PATCHES_$(1)) $$(shell find $$(ECO_TREE_FILES) -type f | sort)
+STAMP_FILES_$(1)_stage = flow/eco_change.tcl scripts/eco_patch.py scripts/spef_without $$(FLOW_COMMON)
+
+# the patched tree, and its design description with paths from the project's root
+build/$(1)/tree/design.json: $$(call stamp,$(1)_tree)
+	rm -rf build/$(1)/tree
+	mkdir -p build/$(1)/tree
+	cp -r $$(ECO_TREE_FILES) build/$(1)/tree/
+	for patch in $$(ECO_PATCHES_$(1)); do patch -d build/$(1)/tree -p1 --quiet --no-backup-if-mismatch < $$$$patch || exit 1; done
+
+build/$(1)/design.json: build/$(1)/tree/design.json
+	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); p=lambda f: sys.argv[2]+"/"+f; \
+		d["files"]=[p(f) for f in d["files"]]; d["bench"]["files"]=[p(f) for f in d["bench"]["files"]]; \
+		d["spec"]=p(d["spec"]) if d.get("spec") and not d["spec"].startswith("doc/") else d.get("spec"); \
+		json.dump(d,open(sys.argv[3],"w"),indent=2)' $$< build/$(1)/tree $$@
+
+# synthesis of the patched RTL, with the same script and settings as the base
+build/$(1)/synth/nwp.v: build/$(1)/tree/design.json $$(SDC_FUNC) tools/synth.tcl tools/synth.mk
+	mkdir -p $$(@D)
+	$$(call synthesize,$$(@D),$$(addprefix build/$(1)/tree/,$$(shell python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/tree/design.json"))["files"]))')),$$(SDC_FUNC))
+	scripts/cells_per_unit $$@ | tee $$(@D)/cells_per_unit.txt
+
+# the routed netlist of the start, and the patch against it
+build/$(1)/start.v: $$(call revision_dir,$$(ECO_START_$(1)))/final.odb scripts/eco_netlist.tcl
+	mkdir -p $$(@D)
+	DESIGN_DB=$$< NETLIST_FILE=$$@ $$(call layout_read,scripts/eco_netlist.tcl,build/$(1)/start_netlist.log)
+
+build/$(1)/patch.tcl: build/$(1)/start.v build/$(1)/synth/nwp.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --routed build/$(1)/start.v --new build/$(1)/synth/nwp.v \
+		$$(addprefix --liberty ,$$(ECO_LIBERTY)) --prefix $(1)_ --out-tcl $$@ --report build/$(1)/patch.txt \
+		> build/$(1)/patch.log 2>&1 || { tail -20 build/$(1)/patch.log; exit 1; }
+	tail -5 build/$(1)/patch.txt
+
+# the ECO stage, from the start's routed database and sign-off's parasitics of it
+build/$(1)/final.odb: build/$(1)/patch.tcl $$(call revision_signoff,$$(ECO_START_$(1)))/parasitics/SS.spef $$(call stamp,$(1)_stage)
+	ECO_NAME=$(1) ECO_DIR=build/$(1) ECO_START_DB=$$(call revision_dir,$$(ECO_START_$(1)))/final.odb \
+		ECO_START_SIGNOFF=$$(call revision_signoff,$$(ECO_START_$(1))) ECO_PATCH=build/$(1)/patch.tcl \
+		$$(call layout,flow/eco_change.tcl,build/$(1)/eco.log)
+
+build/$(1)/nwp.gds: build/$(1)/final.odb scripts/stream_gds.py
+	klayout -zz -rd design_def=build/$(1)/final.def -rd gds=$$@ -rd tech=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$$(GDS_LEFS)" -rd cells="$$(GDS_CELLS)" -rd top=nwp -rd allow_empty='fakeram.*' \
+		-r scripts/stream_gds.py > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
+	tail -1 build/$(1)/gds.log
+
+.PHONY: $(1) $(1)-test $(1)-checks $(1)-handoff signoff-$(1)
+$(1): build/$(1)/nwp.gds
+
+# hand-off views of the revision, as for the base, in build/$(1)/handoff
+$(1)-handoff: build/$(1)/nwp.gds build/$(1)/final.odb
+	HANDOFF_CORNER=slow FLOW_DIR=build/$(1) $$(call layout,flow/handoff.tcl,build/$(1)/handoff_slow.log)
+	HANDOFF_CORNER=fast FLOW_DIR=build/$(1) $$(call layout,flow/handoff.tcl,build/$(1)/handoff_fast.log)
+	cp build/$(1)/nwp.gds build/$(1)/handoff/nwp.gds
+	@for view in nwp.gds nwp.lef nwp.v nwp.sdc nwp_slow.lib nwp_fast.lib nwp_slow.spef nwp_fast.spef; do \
+		test -s build/$(1)/handoff/$$$$view || { echo "hand-off: build/$(1)/handoff/$$$$view is empty"; exit 1; }; done
+	scripts/check_abstract build/$(1)/handoff/nwp.lef
+	ls -l build/$(1)/handoff
+
+# sign-off's function checks on the patched RTL and bench
+$(1)-test: build/$(1)/design.json
+	signoff run signoff/nwp_$(1).toml -j $$(THREADS) --only lock,design,bench --out $$(SIGNOFF_OUT)/$(1)_function
+
+# the project's own checks on the revision: equivalence with its RTL, scan flush, four-state reset
+$(1)-checks: build/$(1)/final.odb build/$(1)/synth/nwp.v
+	$$(MAKE) equiv EQUIV_DB=build/$(1)/final.odb EQUIV_DIR=$$(or $$(realpath build),$$(CURDIR)/build)/$(1)/eq \
+		EQUIV_HINTS=build/$(1)/synth/stages RTL_FILES="$$(addprefix build/$(1)/tree/,$$(shell python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/tree/design.json"))["files"]))'))"
+	$$(MAKE) scan-flush FLUSH_DB=build/$(1)/final.odb FLUSH_DIR=build/$(1)/flush
+	$$(MAKE) xcheck XCHECK_DIR=build/$(1)/xcheck XCHECK_RTL="$$(addprefix build/$(1)/tree/,$$(shell python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/tree/design.json"))["files"]))')) $$(wildcard rtl/models/*.sv)"
+
+signoff-$(1): $(1) $(1)-checks
+	scripts/slvt_share build/$(1)/final.def
+	signoff run signoff/nwp_$(1).toml -j $$(SIGNOFF_JOBS) --out $$(call revision_signoff,$(1))
+endef
+
+$(eval $(call eco_revision,eco1))
+$(eval $(call eco_revision,eco2))
+
+# sign-off's parasitics of a revision, where no whole run has left them
+$(SIGNOFF_OUT)/nwp/parasitics/SS.spef: $(FLOW_DIR)/final.odb
+	$(call signoff_parasitics,signoff/nwp.toml,final,$(SIGNOFF_OUT)/nwp)
+
+$(SIGNOFF_OUT)/nwp_eco1/parasitics/SS.spef: build/eco1/final.odb
+	$(call signoff_parasitics,signoff/nwp_eco1.toml,final,$(SIGNOFF_OUT)/nwp_eco1)
