@@ -119,7 +119,7 @@ Dword       Bits           Content
 
 A lane's ``tuser`` holds the queue number in bits 6:0 and the CQ slot (the entry index in the completion queue) in bits 14:7. The front end writes each lane's entry to that queue's CQ at that slot. Lane 1 is used only together with lane 0.
 
-Each queue's CQ has the size set in CONTROL. A completion is posted only when its CQ has a free entry, that is when CQ tail + 1 differs from CQ head modulo the size, so that the CQ never overflows. The phase tag is 1 on the first pass through a CQ and flips each time the tail wraps to 0. When two completions of one queue go out in one beat, lane 0 takes the tail and lane 1 the entry after it, and both must be free. Remote and error completions then take lane 0. The SQ head reported is the value at the time of posting.
+Each queue's CQ has the size set in CONTROL. A completion is posted only when its CQ has a free entry, that is when CQ tail + 1 differs from CQ head modulo the size, so that the CQ never overflows. The revisions with ECO 1 keep one more entry free against local completions (see Late changes). The phase tag is 1 on the first pass through a CQ and flips each time the tail wraps to 0. When two completions of one queue go out in one beat, lane 0 takes the tail and lane 1 the entry after it, and both must be free. Remote and error completions then take lane 0. The SQ head reported is the value at the time of posting.
 
 Completions of one command source are posted in the order in which they were requested. Between sources, and between queues, the order is free. A completion that finds its CQ full waits, and so do the later completions of its source. The front end must keep updating each CQ head, or completions of that queue stop.
 
@@ -251,6 +251,8 @@ Address Name           Access Reset     Description
 0000h   ID             RO     4E575001h block identifier
 0001h   CONTROL        RW     00003838h bits 3:0 QSIZE_LOG2, 6:4 RETRY_LIMIT, 14:8 SLOT_LIMIT,
                                         bits 7 and 19:15 zero, 31:20 reserved (read 0)
+0001h   CONTROL, ECO 2 RW     00003838h in the revision with ECO 2 only: as above, and bit 20
+                                        HOLD_REMOTE (reset value 0), with 31:21 reserved (read 0)
 0002h   FENCE          RW1C   0         read: fence bit of each namespace, bits 15:0.
                                         write 1: clear that namespace's fence
 0003h   NS_BUSY        RO     0         bit n: a command slot holds namespace entry n
@@ -301,3 +303,48 @@ scan_en        in        shift enable, 0 in functional mode
 scan_in[16:0]  in        chain inputs, 16 core chains and one ring chain (bit 16)
 scan_out[16:0] out       chain outputs, driven low until the chains are stitched
 ============== ========= =======================================================
+
+Late changes
+------------
+
+Two late changes are specified for later revisions of the block, and the base design keeps every rule above. ECO 1 awaits the customer's approval of its revised error flow. ECO 2 belongs to the next stepping. They are applied in that order, so the revision with ECO 2 also carries ECO 1.
+
+ECO 1: credit for local completions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the revisions with ECO 1 the last free entry of every CQ is kept for remote and error completions, so that these never wait behind local ones. A local completion is the one posted at the last data beat of a plain write, whatever its status (a length mismatch or a fence met at the last beat included). A remote completion is posted on a target response, and an error completion for a rejected submission. With F = (CQ head - CQ tail - 1) modulo the size, the number of free entries, a completion is posted only when:
+
+====== ========================================== =========== ==============
+Lane   Completion                                 Base design ECO 1 revision
+====== ========================================== =========== ==============
+0 or 1 remote or error                            F >= 1      F >= 1
+0 or 1 local                                      F >= 1      F >= 2
+1      local, with lane 0 holding a remote or     F >= 2      F >= 3
+       error completion of the same queue
+====== ========================================== =========== ==============
+
+When both lanes carry one queue, lane 1 counts lane 0's entry as taken, so the last row asks that CQ tail + 1, tail + 2 and tail + 3 all differ from CQ head modulo the size. A remote or error completion still takes lane 0 in that case (the design review's case DR-5). Lanes on different queues each apply the rule of their own queue. Entries taken, phases, ordering and latencies are as in the base design.
+
+For example, a 16-entry CQ with head 5 and tail 3 has F = 1. A remote completion takes entry 3, and a local completion waits until the host moves the head, whichever of the two arrives first. In the base design a local completion arriving first would take entry 3 and leave the remote one waiting for the host. If both arrive together, lane 0 posts the remote completion in entry 3 and the local one waits, because CQ tail + 2 (entry 5) equals the head. With head 7 (F = 3) both go out in one beat, in entries 3 and 4, and entry 5 stays free.
+
+A local completion that finds too few free entries stays queued in the poster with the local completions behind it, and the lanes may turn to other sources in the next beat, as for a full CQ in the base design. The rule above for ``host_wd_tready``, which falls while the queue of local completions is full behind a full CQ, then also covers a local completion waiting for its second free entry. A CQ that the host does not release takes at most size - 2 local completions (6 in an 8-entry CQ), and its last entry only by a remote or error completion.
+
+ECO 2: HOLD_REMOTE
+~~~~~~~~~~~~~~~~~~
+
+The revision with ECO 2 defines CONTROL bit 20, which the base design leaves reserved, as HOLD_REMOTE (read-write, reset value 0). While the core's copy of the bit is set, every plain write that the intake takes from its four-entry submission queue is held for remote completion as an FUA write is. Its data is buffered and forwarded as usual, and it completes only on the target's response with that response's status, after resends and fence as in the FUA row of the response table. A final status therefore completes it without a fence, and a held write whose namespace is fenced before it is forwarded completes with 4082h. The capsule is the same as without the bit, and its FUA bit stays as the host set it. FUA writes, fused pairs and rejected submissions are not affected.
+
+A write keeps the class that it was given when the intake took it. A plain write taken before the bit was set completes locally even if its last data beat comes later, and one taken while the bit was set stays held after the bit is cleared. A CONTROL write reaches the core within about 100 ns, so a plain write taken in that time may be of either class. Reads of CONTROL return the bit like the other fields.
+
+The bit is part of the configuration and follows its reset rule:
+
+=============================== ================================================================
+Event                           HOLD_REMOTE
+=============================== ================================================================
+both resets together (power-on) returns to 0
+core reset alone                the ring node keeps it, and the core loads it again with the
+                                whole configuration
+ring reset alone                kept, and sent to the core again with the whole configuration
+=============================== ================================================================
+
+After a core reset the host readies stay low until the core has loaded its configuration (bit 16 of STATUS), as in the base design, so the first write after the reset already sees the bit (the design review's case SR-4).

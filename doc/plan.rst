@@ -160,4 +160,10 @@ Rails are on M1 and M2 and the main mesh on M8 and M9, with M6 and M7 straps und
 Late changes
 ------------
 
-ECO 1 keeps the last free entry of each completion queue for a remote-status completion. It changes the poster's credit check, and for lane 1 it also moves the entry taken and the compare (tail plus three against head when lane 0 is remote and lane 1 local). ECO 2 adds a ring control bit that, while set, holds every new write for remote completion. It adds one bit to the held configuration word, its core capture flop loaded by the existing capture strobe, and an intake term, and it follows the same reset rule as the rest of the configuration. The CONTROL register leaves that bit reserved. Spare cells are placed near the queue-state file, the poster, the intake and the ring node after global placement. Each ECO is a script on the routed database, with its RTL change as a patch in ``eco/``.
+Two ECOs follow the base design, which keeps its own rules. ECO 1 awaits the customer's approval of its revised error flow, and ECO 2 belongs to the next stepping. They are applied in that order, each as a patch in ``eco/`` to a copy of the frozen tree and as a script on the routed database, so the revision with ECO 2 also carries ECO 1. What they change at the ports is specified in the interface specification (section Late changes).
+
+ECO 1 keeps the last free entry of each completion queue for remote and error completions. It changes only the poster's credit check, inside the one-cycle loop. A lane with a local completion also compares CQ tail + 2 with CQ head, and lane 1 on lane 0's queue, where the base design compares tail + 1 and tail + 2, also compares tail + 3 when it carries a local completion. Each compare is a sum of the tail and a constant tested against the head, without a carry chain, as in the base loop. Entries taken, tails and phases do not change, and the loop must still close at SS on the 40 ps of slack that the base design keeps for it. In the design review's case DR-5 (a 16-entry CQ with head 5 and tail 3, a remote completion on lane 0 and a local one on lane 1) lane 0 finds tail + 1 = 4 apart from the head and posts in entry 3, while lane 1 finds tail + 2 = 5 equal to the head and waits.
+
+ECO 2 defines CONTROL bit 20 as HOLD_REMOTE, which the base design leaves reserved. It adds the bit to the ring node's CONTROL register and to the held transfer word, one core capture flop loaded by the existing capture strobe, and an intake term that gives a plain write the completion class of an FUA write when the intake takes it while the core's bit is set. The bit follows the reset rule of the rest of the configuration. It returns to 0 only when both resets are asserted together, and after a reset of either domain alone it reaches the core again with the whole configuration. The host readies stay low after a core reset until that load is done (the design review's case SR-4), so no write is taken before the core has the bit.
+
+Spare cells are placed near the queue-state file, the poster, the intake and the ring node after global placement.
