@@ -30,6 +30,7 @@ STAMP_FILES_place = flow/place.tcl $(FLOW_COMMON)
 STAMP_FILES_cts = flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 STAMP_FILES_global_route = flow/global_route.tcl $(FLOW_COMMON)
 STAMP_FILES_route = flow/route.tcl $(FLOW_COMMON)
+STAMP_FILES_leaves = flow/clock_leaves.tcl $(FLOW_COMMON)
 STAMP_FILES_eco = flow/eco_hold.tcl $(FLOW_COMMON)
 STAMP_FILES_final_timing = flow/final_timing.tcl $(FLOW_COMMON)
 STAMP_FILES_handoff = flow/handoff.tcl $(FLOW_COMMON)
@@ -106,17 +107,21 @@ route: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb $(call stamp,route)
 	$(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
 
+# clock leaves over the slew limit at TT split on the routed design
+$(FLOW_DIR)/leaves.odb: $(FLOW_DIR)/route.odb $(call stamp,leaves)
+	$(call layout,flow/clock_leaves.tcl,$(FLOW_DIR)/leaves.log)
+
 # sign-off's extraction of the routed design, which the hold ECO times with
-ROUTE_SIGNOFF := $(FLOW_DIR)/route_signoff
+ROUTE_SIGNOFF := $(FLOW_DIR)/leaves_signoff
 ROUTE_PARASITICS := $(ROUTE_SIGNOFF)/parasitics/FF.spef
 
-$(ROUTE_PARASITICS): $(FLOW_DIR)/route.odb
-	$(call signoff_parasitics,signoff/nwp.toml,route,$(ROUTE_SIGNOFF))
+$(ROUTE_PARASITICS): $(FLOW_DIR)/leaves.odb
+	$(call signoff_parasitics,signoff/nwp.toml,leaves,$(ROUTE_SIGNOFF))
 
 # hold ECO on the routed design; final.def is the design that sign-off reads
 final: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(ROUTE_PARASITICS) $(call stamp,eco)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/leaves.odb $(ROUTE_PARASITICS) $(call stamp,eco)
 	$(call layout,flow/eco_hold.tcl,$(FLOW_DIR)/eco.log)
 
 # timing of the final design, one corner a session

@@ -9,14 +9,14 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 define_corners fast
 foreach file $liberty_files_fast { read_liberty -corner fast $file }
-read_db $flow_dir/route.odb
+read_db $flow_dir/leaves.odb
 read_constraints_after_tree 1
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-read_signoff_parasitics $flow_dir/route_signoff fast
+read_signoff_parasitics $flow_dir/leaves_signoff fast
 set before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 puts [format "eco: hold at FF alone before repair, WNS %.1f ps" $before]
 
