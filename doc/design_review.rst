@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who took no part in it and had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan added four cases (SR-1 to SR-4). Each row gives the failing case, its severity, the fix now in the plan and specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs, and flow runs by their row in ``runs/runs.rst``.
+The plan was reviewed before design work by readers who took no part in it and had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan added four cases (SR-1 to SR-4), and a reading of the signed-off base three more (CR-1 to CR-3). Each row gives the failing case, its severity, the fix now in the plan and specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs, and flow runs by their row in ``runs/runs.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -97,5 +97,20 @@ The plan was reviewed before design work by readers who took no part in it and h
      - After a core reset the host ports open before the configuration (namespace table, held-for-remote bit) is loaded.
      - The host readies stay low after a core reset until the configuration is loaded.
      - ``test=reset``
+   * - CR-1
+     - moderate
+     - The abstract LEF blocks M9 over the whole L, on top of the VDD and VSS straps that are the block's supply pins, so the chip's bumps cannot land on them without breaking the obstruction.
+     - M9 is blocked only 1 um clear of each strap, and V9 and Pad stay free over the block.
+     - ``scripts/check_abstract`` in ``make handoff`` (R21)
+   * - CR-2
+     - moderate
+     - The constraints drive the host inputs with a BUFx8 and the ring inputs with a BUFx4, stronger than the plan's BUFx4 and BUFx2 classes, so the block is timed easier than a chip that uses the plan's drivers.
+     - Each interface is timed with the weakest driver of its class.
+     - sign-off's sdc check (R21)
+   * - CR-3
+     - minor
+     - ECO stages repair hold on the layout tool's own extraction, with the tree stage's pre-route SRAM margin still applied, so every ECO adds cells that sign-off does not need.
+     - The ECO stages read sign-off's parasitics of their start and keep only the clock's 8 ps of hold uncertainty.
+     - hold ECO of R21 (0 cells added)
 
 The readings also recomputed, and found sound, the outline arithmetic (an L core of about 64,100 um², 56% with 23,194 um² of macros), the pin counts on every edge, the I/O budgets, SRAM access with its 10% derate, both latencies at 6 cycles, the 98.5% fabric-side efficiency, the buffer covering about 2,000 cycles of target round trip, and the cell estimate against the sign-off limit of this machine.

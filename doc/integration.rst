@@ -119,7 +119,7 @@ Each driver is the weakest of the class that the plan assumes for that interface
 
 The outside figure is the input and output delay of the constraints, and the inside figure is what remains of the period after it and the 30 ps of setup uncertainty. Each host port is registered next to its pin, because the front end sits across the chip and leaves the block little of the period. The minimum delay is 0 on all ports. In ``shift`` the functional ports keep the same delays.
 
-The constraints count each budget from the mean clock arrival at the block's registers, not from the edge at the clock pin. Before the clock tree is built that is the ideal edge. Once the tree stands, the flow reads the constraints again, and each delay takes as its reference the register whose arrival lies nearest the mean at every corner. The chip's part of a path, from its launching register to the block pin or from the pin to its capturing register, must therefore fit the outside figure with the chip's clock edge taken at the block's mean register arrival. The port registers sit within 30 ps of that mean (14.1 ps measured on the routed design).
+The constraints count each budget from the mean clock arrival at the block's registers, not from the edge at the clock pin. Before the clock tree is built that is the ideal edge. Once the tree stands, the flow reads the constraints again, and each delay takes as its reference the register whose arrival lies nearest the mean at every corner. The chip's part of a path, from its launching register to the block pin or from the pin to its capturing register, must therefore fit the outside figure with the chip's clock edge taken at the block's mean register arrival. The port registers sit within 30 ps of that mean (20.5 ps at SS in run R21).
 
 Setup is timed at SS (0.63 V, 100 C) with maximum RC and hold at FF with minimum RC, with a 5% OCV derate early and late on cells and nets.
 
@@ -146,7 +146,7 @@ Sign-off assumes that the chip feeds both rails from a bump array over the block
 - the first bump centred 12.5 um from the block's south-west corner in x and y and carrying ``VDD``, with the rails alternating in a checkerboard from there
 - no bump over the notch, which belongs to the transport engine
 
-Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 ``VDD`` and 78 ``VSS`` source points. The chip joins a bump to the straps under it by V9 cuts from its Pad layer. The abstract LEF gives every M9 strap as a shape of the ``VDD`` or ``VSS`` pin and blocks M9 everywhere else over the L, 1 um clear of each strap, which is the wide-metal spacing. Nothing of the block lies on V9 or Pad, so a strap can be covered exactly from above. M1 to M8 are blocked over the whole L. The block's static drop limit is 3% on each rail. It is the block's share of the chip's budget and is counted from the bumps down. The drop up to the bumps belongs to the chip. The drop is computed on the simulated power of the workload with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro (67 mW for the 18 macros, an estimate). Sign-off's drop check on the final design (run R20) gives 2.24% on ``VDD`` (15.7 mV) and 1.79% on ``VSS``, with 163.8 mW at TT.
+Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 ``VDD`` and 78 ``VSS`` source points. The chip joins a bump to the straps under it by V9 cuts from its Pad layer. The abstract LEF gives every M9 strap as a shape of the ``VDD`` or ``VSS`` pin and blocks M9 everywhere else over the L, 1 um clear of each strap, which is the wide-metal spacing. Nothing of the block lies on V9 or Pad, so a strap can be covered exactly from above. M1 to M8 are blocked over the whole L. The block's static drop limit is 3% on each rail. It is the block's share of the chip's budget and is counted from the bumps down. The drop up to the bumps belongs to the chip. The drop is computed on the simulated power of the workload with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro (67 mW for the 18 macros, an estimate). Sign-off's drop check on the final design (run R21) gives 2.32% on ``VDD`` (16.2 mV) and 1.55% on ``VSS``, with 164.8 mW at TT.
 
 Routing over the block
 ----------------------
@@ -181,4 +181,4 @@ Each Liberty view is written in a session that loads its corner alone, because w
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram7_128x64``. The kit has no usable simulation model for them, so the project's own macro models stand in, and their timing views are typical only. The constraints derate them by 10%, on delays and on setup and hold checks. Every timing and power figure that rests on them, in these notes and in the Liberty views, is an estimate.
 
-The base design is signed off. The whole sign-off run R20 on the final design gave SIGNOFF PASS, with setup slack of +51.7 ps at SS and hold slack of +7.9 ps at FF in both modes, the SRAM paths being estimates. The final design is the routed one after a hold ECO that added 413 hold cells. The abstract LEF blocks M1 to M9 over the whole L, so the grid's M6 and M7 straps change nothing that the chip sees. No item is open.
+The base design is signed off. The whole sign-off run R21 on the final design gave SIGNOFF PASS, with setup slack of +66.0 ps at SS and hold slack of +5.0 ps at FF in both modes, the SRAM paths being estimates. The final design is the routed one after a clock leaf split (one buffer) and a hold ECO that found nothing to repair. No item of the base is open.

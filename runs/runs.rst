@@ -201,9 +201,18 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 0
      - 84,371 logic cells, 17,842 um²
+   * - R21
+     - drivers of the plan, clock leaf split, hold ECO on sign-off's parasitics, outline goal; whole sign-off, SIGNOFF PASS
+     - sign-off
+     - +66.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 84,360 logic cells, 17,864 um²
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
 (R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
 ``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), ``r17_grid_straps.rst`` (R17),
-``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), and
+``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), ``r21_outline_and_findings.rst`` (R21), ``mutant_survivors.rst`` for the five mutants that survive the bench, and
 ``checks_seen_failing.rst`` for the project's own checks.
