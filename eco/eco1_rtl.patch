@@ -1,5 +1,3 @@
-diff --git a/rtl/nwp_poster.sv b/rtl/nwp_poster.sv
-index 8ce364c..19ecf54 100644
 --- a/rtl/nwp_poster.sv
 +++ b/rtl/nwp_poster.sv
 @@ -1,7 +1,8 @@
@@ -13,7 +11,7 @@ index 8ce364c..19ecf54 100644
  module nwp_poster
    import nwp_pkg::*;
  (
-@@ -157,7 +158,9 @@ module nwp_poster
+@@ -157,7 +158,9 @@
    // credit check and new tails
    logic                                 output_room;
    logic [1:0]                           cq_full;
@@ -24,7 +22,7 @@ index 8ce364c..19ecf54 100644
    logic [1:0]                           tail_at_end;
    logic                                 tail_before_end;
    logic [1:0][QPTR_W-1:0]               tail_plus_one;
-@@ -167,17 +170,20 @@ module nwp_poster
+@@ -167,17 +170,28 @@
  
    for (genvar lane = 0; lane < 2; lane++) begin : g_credit
      assign cq_full[lane] = sum_equals(lane_cq_tail[lane], 8'd1, lane_cq_head[lane], size_mask);
@@ -44,8 +42,16 @@ index 8ce364c..19ecf54 100644
 -  assign lane_commit[1] = lane_valid[1] && output_room && !cq_full[1] && !(lane_same && cq_second_full);
 +  // A local completion needs two free CQ entries. Lane 1 on lane 0's queue takes the entry after lane
 +  // 0's, so it needs one more, which makes three for the local completion that it carries there.
-+  assign lane_commit[0] = lane_valid[0] && output_room && !cq_full[0] && !(lane_local[0] && cq_second_full[0]);
-+  assign lane_commit[1] = lane_valid[1] && output_room && !cq_full[1] && !((lane_same || lane_local[1]) && cq_second_full[1]) && !(lane_same && lane_local[1] && cq_third_full);
++  // The base decision is kept as a net and the reserve only masks it, so that the routed design can
++  // take the change as one gate a lane beside its loop.
++  (* keep *) logic [1:0]                credit_base;
++  (* keep *) logic [1:0]                credit_reserve;
++
++  assign credit_base[0] = lane_valid[0] && output_room && !cq_full[0];
++  assign credit_base[1] = lane_valid[1] && output_room && !cq_full[1] && !(lane_same && cq_second_full[1]);
++  assign credit_reserve[0] = lane_local[0] && cq_second_full[0];
++  assign credit_reserve[1] = lane_local[1] && (cq_second_full[1] || (lane_same && cq_third_full));
++  assign lane_commit = credit_base & ~credit_reserve;
  
    assign lane_new_tail[0] = tail_plus_one[0];
    assign lane_new_phase[0] = lane_phase[0] ^ tail_at_end[0];
