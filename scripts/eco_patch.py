@@ -1409,7 +1409,7 @@ class Engine:
         self.pending_cells = []
         for master, pins, _ in planned:
             for pin, net in pins.items():
-                if net.startswith("$t") and net not in rename and pin in self.cells[master].outputs:
+                if net.startswith("$") and net not in rename and pin in self.cells[master].outputs:
                     rename[net] = self.fresh_name()
         for master, pins, _ in planned:
             name = self.fresh_name()
@@ -1610,7 +1610,23 @@ class Engine:
                     rows |= set(np.lexsort((left, violations))[:arguments.top_functions].tolist())
                     for row in rows:
                         scored[(candidates[row], inverted)] = (int(left[row]), int(violations[row]))
-            for (function, inverted), (left, violations) in sorted(scored.items(), key=lambda item: item[1]):
+            # A gate at the point keeps the old logic and its timing: the point becomes its old value
+            # AND (or OR) a new term, which fits where the new function only narrows (or widens) the old.
+            gated = {}
+            if matrix is not None and self.arguments.gate_in != "off":
+                current_all = unpack(self.routed_values[net], bits).astype(bool)
+                rows = matrix.astype(bool)
+                difference_all = keep - flipped
+                for gate, term_inverted in (("and", False), ("and", True), ("or", False), ("or", True)):
+                    term = ~rows if term_inverted else rows
+                    flips = (current_all & ~term) if gate == "and" else (~current_all & term)
+                    violations = (need_flip & ~flips).sum(axis=1) + (need_keep & flips).sum(axis=1)
+                    left = flip_total + (np.where(flips, 0, difference_all)).sum(axis=1)
+                    for row in np.nonzero(violations == 0)[0][np.argsort(left[violations == 0], kind="stable")][:arguments.top_functions]:
+                        gated[(candidates[row], term_inverted, gate)] = (int(left[row]), 0)
+            options_here = [((f, i, None), v) for (f, i), v in scored.items()] + \
+                [((f, i, g), v) for (f, i, g), v in gated.items()]
+            for (function, inverted, gate), (left, violations) in sorted(options_here, key=lambda item: item[1]):
                 reduction = keep_total - left
                 if reduction <= 0:
                     continue
@@ -1620,6 +1636,11 @@ class Engine:
                     planned, top = self.plan(function, inverted, forbidden)
                 except PlanError:
                     continue
+                if gate is not None:
+                    output = "$gate"
+                    master = self.arguments.and_gate if gate == "and" else self.arguments.or_gate
+                    planned = planned + [(master, {"A": net, "B": top, "Y": output}, None)]
+                    top = output
                 if top == net:
                     continue
                 cost = len(planned)
@@ -1629,14 +1650,16 @@ class Engine:
                         f"{keep_total} -> {left}, {cost} cells, {violations} of {care} care patterns violated")
                 # A candidate that disagrees where the net alone decides is a near miss that only fits
                 # these patterns, so consistent candidates go first, then the most errors per cell.
-                rank = (violations, -score, cost, self.buffer_depth(net))
+                rank = (violations, 0 if gate is not None and self.arguments.gate_in == "first" else 1,
+                        -score, cost, self.buffer_depth(net))
                 if best is None or rank < best["rank"]:
                     best = {"net": net, "function": function, "inverted": inverted, "planned": planned,
                             "top": top, "cost": cost, "reduction": reduction, "left": left,
                             "score": score, "before": keep_total, "rank": rank, "violations": violations,
-                            "care": care}
+                            "care": care, "gate": gate}
         if best is not None:
-            log(f"  chose {best['net']} <- {'!' if best['inverted'] else ''}{best['function']}: "
+            log(f"  chose {best['net']} <- {(best['gate'] + ' of the point and ') if best['gate'] else ''}"
+                f"{'!' if best['inverted'] else ''}{best['function']}: "
                 f"{best['before']} -> {best['left']} endpoint-patterns, {best['cost']} cells, "
                 f"{best['violations']} of {best['care']} care patterns violated")
         return best
@@ -1665,7 +1688,14 @@ class Engine:
         choice["signature"] = self.routed_values[net]
         top = self.commit(choice["planned"], choice["top"])
         old_driver = routed.driver.get(net)
-        if top.startswith(self.prefix) and routed.driver.get(top, ("",))[0] in self.pending_cells:
+        if choice.get("gate"):
+            # the old driver stays on the point, and its loads move to the gate
+            pending = set(self.pending_cells)
+            for name, load_pin in list(routed.loads.get(net, ())):
+                if name not in pending:
+                    routed.connect(name, load_pin, top)
+            how = ("gated by", top, choice["gate"])
+        elif top.startswith(self.prefix) and routed.driver.get(top, ("",))[0] in self.pending_cells:
             # the last planned cell drives the point itself
             cell_name, pin = routed.driver[top]
             routed.connect(cell_name, pin, None)
@@ -1681,10 +1711,13 @@ class Engine:
             self.pending_cells.append(name)
             how = ("driven by", name, "Y")
         else:
+            pending = set(self.pending_cells)
             for name, load_pin in list(routed.loads.get(net, ())):
-                routed.connect(name, load_pin, top)
+                if name not in pending:
+                    routed.connect(name, load_pin, top)
             how = ("loads moved to", top, None)
-        self.displaced.append(old_driver)
+        if not choice.get("gate"):
+            self.displaced.append(old_driver)
         old_match = new_in_old = None
         if self.old is not None:
             if not hasattr(self, "old_table"):
@@ -1707,6 +1740,7 @@ class Engine:
             "violations": choice["violations"],
             "care": choice["care"],
             "how": how,
+            "gate": choice.get("gate"),
         })
 
     # dead logic
@@ -1771,6 +1805,9 @@ class Engine:
             free[("*", cell.signature_key)].append(name)
         self.spare_use = {}
         used = set()
+        if self.arguments.no_spares:
+            log("spares left alone (--no-spares)")
+            return
         added = [n for n in routed.instance_order if n in routed.instances and n not in self.original.instances
                  and cells[routed.instances[n].master].kind == "logic"]
         for name in added:
@@ -2176,6 +2213,12 @@ def parse_arguments():
     parser.add_argument("--flip-limit", type=int, default=60000)
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
     parser.add_argument("--buffer", default="BUFx2_ASAP7_75t_L")
+    parser.add_argument("--no-spares", action="store_true",
+                        help="add every cell new, to be placed beside its logic, instead of rewiring spares")
+    parser.add_argument("--and-gate", default="AND2x2_ASAP7_75t_L")
+    parser.add_argument("--or-gate", default="OR2x2_ASAP7_75t_L")
+    parser.add_argument("--gate-in", choices=["off", "on", "first"], default="off",
+                        help="also try the old value of a point gated by a new term (first: prefer it)")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--refine", type=int, default=4,
                         help="runs again with the self-check's counterexamples, at most this often")
@@ -2316,7 +2359,11 @@ def write_report(arguments, engine, edits, written, compared, problems, extra, i
     lines.append("")
     lines.append("Rectification points")
     for number, point in enumerate(engine.points, 1):
-        lines.append(f"  {number}. routed net {point['net']} takes the function of new net {point['function']}")
+        if point.get("gate"):
+            lines.append(f"  {number}. routed net {point['net']} keeps its function, {point['gate'].upper()} new net "
+                         f"{point['function']}, for its loads")
+        else:
+            lines.append(f"  {number}. routed net {point['net']} takes the function of new net {point['function']}")
         action, name, pin = point["how"]
         name = engine.spare_use.get(name, name)
         name = engine.renamed.get(name, name)
