@@ -303,7 +303,7 @@ ECO_PATCHES_eco1 := eco/eco1_bench.patch eco/eco1_rtl.patch
 ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) eco/eco2_bench.patch eco/eco2_rtl.patch
 ECO_START_eco1 := base
 ECO_START_eco2 := eco1
-ECO_LIBERTY = $(filter-out %fakeram_256x128.lib %fakeram7_128x64.lib,$(EQUIV_LIBERTY))
+ECO_LIBERTY = $(EQUIV_LIBERTY)
 
 revision_dir = $(if $(filter base,$(1)),$(FLOW_DIR),build/$(1))
 revision_signoff = $(SIGNOFF_OUT)/$(if $(filter base,$(1)),nwp,nwp_$(1))
@@ -336,9 +336,10 @@ build/$(1)/start.v: $$(call revision_dir,$$(ECO_START_$(1)))/final.odb scripts/e
 	mkdir -p $$(@D)
 	DESIGN_DB=$$< NETLIST_FILE=$$@ $$(call layout_read,scripts/eco_netlist.tcl,build/$(1)/start_netlist.log)
 
-build/$(1)/patch.tcl: build/$(1)/start.v build/$(1)/synth/nwp.v scripts/eco_patch.py
+build/$(1)/patch.tcl: build/$(1)/start.v build/$(1)/synth/nwp.v $$(call revision_dir,$$(ECO_START_$(1)))/synth/nwp.v scripts/eco_patch.py
 	python3 scripts/eco_patch.py --routed build/$(1)/start.v --new build/$(1)/synth/nwp.v \
-		$$(addprefix --liberty ,$$(ECO_LIBERTY)) --prefix $(1)_ --out-tcl $$@ --report build/$(1)/patch.txt \
+		--old $$(call revision_dir,$$(ECO_START_$(1)))/synth/nwp.v \
+		$$(addprefix --liberty ,$$(ECO_LIBERTY)) --no-spares --prefix $(1)_ --tcl $$@ --report build/$(1)/patch.txt \
 		> build/$(1)/patch.log 2>&1 || { tail -20 build/$(1)/patch.log; exit 1; }
 	tail -5 build/$(1)/patch.txt
 
