@@ -221,7 +221,7 @@ test:
 	signoff run signoff/nwp.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # what every landing must pass
-ci: test xcheck check-floorplan paths early scan-flush check-route loop equiv
+ci: test eco1-test eco2-test xcheck check-floorplan paths early scan-flush check-route loop equiv
 
 # The whole sign-off: the flow to GDS, the project's own checks, then sign-off's run. Its ASAP7 timing
 # needs about 36 GB at 90,000 cells, so it runs on four cores.

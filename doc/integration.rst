@@ -181,4 +181,28 @@ Each Liberty view is written in a session that loads its corner alone, because w
 
 The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram7_128x64``. The kit has no usable simulation model for them, so the project's own macro models stand in, and their timing views are typical only. The constraints derate them by 10%, on delays and on setup and hold checks. Every timing and power figure that rests on them, in these notes and in the Liberty views, is an estimate.
 
+Revisions
+---------
+
+Three revisions of the block are built from one repository. The base is the frozen design. The ECO 1 revision applies the first late change to the base's routed database, and the ECO 2 revision the second to ECO 1's. Each revision has the same ports, pins, outline, clock tree and power grid, so the chip sees the same abstract. The late changes behave as the interface specification's section on them says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Revision
+     - Change
+     - Standing
+   * - base
+     - none
+     - signed off (run R21)
+   * - ECO 1
+     - a local completion leaves the last free CQ entry to remote and error completions
+     - awaits the customer's approval of the revised error flow; not signed off, its stage misses setup on the poster loop (run R22)
+   * - ECO 1 and ECO 2
+     - CONTROL bit 20 (HOLD_REMOTE) holds every new plain write for remote completion
+     - for the next stepping; not signed off, since it is built on the ECO 1 revision
+
+``make eco1`` and ``make eco2`` build the revisions, and ``make eco2-handoff`` writes the views of the revision with both changes under ``build/eco2/handoff``. Until a revision is signed off, its views are for trial integration only.
+
 The base design is signed off. The whole sign-off run R21 on the final design gave SIGNOFF PASS, with setup slack of +66.0 ps at SS and hold slack of +5.0 ps at FF in both modes, the SRAM paths being estimates. The final design is the routed one after a clock leaf split (one buffer) and a hold ECO that found nothing to repair. No item of the base is open.
