@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
-      "+test=fused +seed=3",
+      "+test=fused +seed=3 +then=duplicates",
       "+test=retry +seed=4",
       "+test=reject +seed=5",
       "+test=limits +seed=6",

@@ -23,6 +23,7 @@ module nwp_target_model
   int delay_max = 80;
   bit hold_all = 1'b0;
   int release_gap = 0;
+  int duplicate_gap = 0;
 
   // capsule being received
   nwp_capsule current = null;
@@ -42,6 +43,10 @@ module nwp_target_model
   nwp_capsule rx_current = null;
   bit rx_busy = 1'b0;
   int rx_gap = 0;
+
+  // a second copy of the response just accepted, which the engine owes no capsule
+  nwp_capsule duplicate = null;
+  int duplicate_wait = 0;
 
   // counts
   longint data_beats = 0;
@@ -105,6 +110,7 @@ module nwp_target_model
   function automatic void power_on();
     live.delete();
     responses.delete();
+    duplicate = null;
     current = null;
     receiving = 1'b0;
     receiving_command = null;
@@ -312,6 +318,8 @@ module nwp_target_model
           break;
         end
       model.response(rx_current, rx_current.status);
+      if (duplicate_gap > 0 && !rx_current.injected && !rx_current.stale)
+        copy_response(rx_current);
       rx_current = null;
       rx_busy = 1'b0;
       fab_rx_tvalid <= 1'b0;
@@ -325,10 +333,38 @@ module nwp_target_model
     end
   end
 
+  // The copy is offered alone, so that it is accepted duplicate_gap cycles after the original.
+  function automatic void copy_response(nwp_capsule original);
+    duplicate = new();
+    duplicate.epoch = original.epoch;
+    duplicate.tag = original.tag;
+    duplicate.send = original.send;
+    duplicate.injected = 1'b1;
+    duplicate.complete = 1'b1;
+    duplicate.eligible = 1'b1;
+    duplicate.executed = 1'b1;
+    duplicate.status = original.status;
+    duplicate_wait = duplicate_gap;
+  endfunction
+
   function automatic void offer_response();
     int choices [$];
     int pick;
     logic [127:0] data;
+    if (duplicate != null) begin
+      duplicate_wait--;
+      if (duplicate_wait > 0)
+        return;
+      rx_current = duplicate;
+      duplicate = null;
+      rx_busy = 1'b1;
+      data = {random32(), random32(), random32(), random32()};
+      data[127:113] = rx_current.status;
+      data[111:96] = rx_current.tag;
+      fab_rx_tvalid <= 1'b1;
+      fab_rx_tdata <= data;
+      return;
+    end
     foreach (responses[k]) begin
       nwp_capsule capsule;
       nwp_command command;
