@@ -1,5 +1,3 @@
-diff --git a/design.json b/design.json
-index e6ac2d4..134cb29 100644
 --- a/design.json
 +++ b/design.json
 @@ -66,7 +66,7 @@
@@ -11,11 +9,10 @@ index e6ac2d4..134cb29 100644
        "+test=slots +seed=11"
      ]
    },
-diff --git a/tb/nwp_host_model.sv b/tb/nwp_host_model.sv
-index d666e1e..0a436b9 100644
+diff -ruN a/tb/nwp_host_model.sv b/tb/nwp_host_model.sv
 --- a/tb/nwp_host_model.sv
 +++ b/tb/nwp_host_model.sv
-@@ -58,6 +58,12 @@ module nwp_host_model
+@@ -58,6 +58,12 @@
    bit cq_hold [NUM_QP];
    int next_cid [QUEUE_IDS];
  
@@ -28,14 +25,14 @@ index d666e1e..0a436b9 100644
    // counts for the figures
    longint data_beats = 0;
    longint completions = 0;
-@@ -103,7 +109,23 @@ module nwp_host_model
+@@ -103,9 +109,25 @@
        cq_released[q] = 0;
        cq_doorbell_queued[q] = 1'b0;
        cq_hold[q] = 1'b0;
 +      head_updates[q] = 0;
-+    end
-+  endfunction
-+
+     end
+   endfunction
+ 
 +  // CQ entries released by head doorbells whose handshakes came no later than `limit`
 +  function automatic int released_by(int queue, longint limit);
 +    int kept;
@@ -45,14 +42,16 @@ index d666e1e..0a436b9 100644
 +      k = (head_updates[queue] - n) % HEAD_HISTORY;
 +      if (head_cycle[queue][k] <= limit)
 +        return head_count[queue][k];
-     end
++    end
 +    if (kept == 0 || head_updates[queue] <= HEAD_HISTORY)
 +      return 0;
 +    return head_count[queue][head_updates[queue] % HEAD_HISTORY];
-   endfunction
- 
++  endfunction
++
    // a core reset abandons everything the front end had started
-@@ -295,6 +317,9 @@ module nwp_host_model
+   function automatic void core_reset();
+     submit_queue.delete();
+@@ -295,6 +317,9 @@
              model.drop_db++;
          end else if (db_current.cq) begin
            cq_released[db_current.queue] = db_current.count;
@@ -62,7 +61,7 @@ index d666e1e..0a436b9 100644
            cq_doorbell_queued[db_current.queue] = 1'b0;
            if (cq_processed[db_current.queue] > db_current.count && !cq_hold[db_current.queue])
              ring_cq(db_current.queue);
-@@ -419,6 +444,7 @@ module nwp_host_model
+@@ -419,6 +444,7 @@
      end
      command.cq_valid_cycle = cq_beat_cycle;
      command.cq_cycle = cycle;
@@ -70,7 +69,7 @@ index d666e1e..0a436b9 100644
      command.cq_status = status;
      if (status != command.expect_status)
        fail($sformatf("completion of %s has status %0h, expected %0h", command.name(), status, command.expect_status));
-@@ -432,6 +458,17 @@ module nwp_host_model
+@@ -432,6 +458,17 @@
      if (phase != ((posted / s) % 2 == 0))
        fail($sformatf("completion of %s in CQ slot %0d has phase %0b, expected %0b", command.name(), slot, phase,
                       (posted / s) % 2 == 0));
@@ -88,11 +87,10 @@ index d666e1e..0a436b9 100644
      cq_posted[queue]++;
      if (cq_posted[queue] - cq_released[queue] > s - 1)
        fail($sformatf("CQ of queue %0d overflows: %0d entries posted, the host has released %0d, size %0d",
-diff --git a/tb/nwp_tb.sv b/tb/nwp_tb.sv
-index 0495595..6a7a261 100644
+diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
 --- a/tb/nwp_tb.sv
 +++ b/tb/nwp_tb.sv
-@@ -1445,16 +1445,16 @@ module nwp_tb;
+@@ -1445,16 +1445,16 @@
      check_storage();
      list.delete();
  
@@ -113,7 +111,7 @@ index 0495595..6a7a261 100644
                       u_host.cq_posted[30]));
      u_host.release_cq(30);
      wait_idle();
-@@ -1469,7 +1469,7 @@ module nwp_tb;
+@@ -1469,7 +1469,7 @@
        submit(command);
      end
      start = cycle;
@@ -122,7 +120,7 @@ index 0495595..6a7a261 100644
        @(posedge clk);
      wait_cycles(3000);
      begin
-@@ -1479,8 +1479,8 @@ module nwp_tb;
+@@ -1479,8 +1479,8 @@
          taken += list[k].accepted;
        note($sformatf("queue 29 held full: %0d of 150 submissions taken, %0d completions posted", taken,
                       u_host.cq_posted[29]));
@@ -133,7 +131,7 @@ index 0495595..6a7a261 100644
                         u_host.cq_posted[29]));
      end
      u_host.release_cq(29);
-@@ -1493,8 +1493,13 @@ module nwp_tb;
+@@ -1493,8 +1493,13 @@
      // sources, so that no other queue gets a completion and the remote and error completions of
      // other queues back up behind them.
      u_host.cq_hold[16] = 1'b1;
@@ -148,7 +146,7 @@ index 0495595..6a7a261 100644
      start = cycle;
      while (u_host.cq_posted[16] < 7 && cycle - start < 20000 && errors == 0)
        @(posedge clk);
-@@ -1598,11 +1603,12 @@ module nwp_tb;
+@@ -1598,11 +1603,12 @@
      remote_latency = fua.cq_valid_cycle - fua.response_cycle;
      delta = local_latency - remote_latency;
  
@@ -163,7 +161,7 @@ index 0495595..6a7a261 100644
        fill = 7 - free_entries;
        u_host.cq_hold[18] = 1'b1;
        base = u_host.cq_posted[18];
-@@ -1623,7 +1629,7 @@ module nwp_tb;
+@@ -1623,7 +1629,7 @@
        plain.last_cycle = start;
        fua.response_at = start + delta + (k / 2) - 2;
        fua.response_held = 1'b0;
@@ -172,7 +170,7 @@ index 0495595..6a7a261 100644
          wait_done(plain);
          wait_done(fua);
        end else begin
-@@ -1961,6 +1967,237 @@ module nwp_tb;
+@@ -1961,6 +1967,237 @@
      ring_read(REG_ID, value);
    endtask
  
@@ -410,27 +408,26 @@ index 0495595..6a7a261 100644
    // random mix of every command kind and answer, with back-pressure everywhere
    task automatic test_random();
      nwp_command list [$];
-@@ -2236,6 +2473,7 @@ module nwp_tb;
+@@ -2268,6 +2505,7 @@
        "latency": watchdog_cycles = 40000;
        "random": watchdog_cycles = 100000;
        "slots": watchdog_cycles = 300000;
 +      "credit": watchdog_cycles = 100000;
        default: watchdog_cycles = 150000;
      endcase
-     power_on();
-@@ -2250,6 +2488,7 @@ module nwp_tb;
-       "config": test_config();
+     if (then_name != "")
+@@ -2285,6 +2523,7 @@
        "random": test_random();
        "slots": test_slots();
+       "duplicates": test_duplicates();
 +      "credit": test_credit();
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
-     note($sformatf("%0d cycles, %0d submissions, %0d completions, %0d capsules", cycle, u_host.submissions,
-diff --git a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
-index 477cb1a..7a39431 100644
+ 
+diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
 --- a/tb/nwp_tb_pkg.sv
 +++ b/tb/nwp_tb_pkg.sv
-@@ -216,6 +216,8 @@ package nwp_tb_pkg;
+@@ -216,6 +216,8 @@
      longint order_seq;
      nwp_command must_follow;
      bit local_source;
@@ -439,7 +436,7 @@ index 477cb1a..7a39431 100644
      longint cq_valid_cycle = -1;
      longint cq_cycle = -1;
      logic [14:0] cq_status;
-@@ -338,6 +340,13 @@ package nwp_tb_pkg;
+@@ -338,6 +340,13 @@
        return queue_size(qsize_log2);
      endfunction
  
@@ -453,7 +450,7 @@ index 477cb1a..7a39431 100644
      function void set_control(logic [31:0] value);
        qsize_log2 = int'(value[3:0]);
        retry_limit = int'(value[6:4]);
-@@ -576,6 +585,8 @@ package nwp_tb_pkg;
+@@ -576,6 +585,8 @@
        command.mismatch = beats != command.expected_beats();
        if (command.first_half)
          return;

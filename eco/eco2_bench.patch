@@ -1,5 +1,3 @@
-diff --git a/design.json b/design.json
-index 134cb29..6a91bcd 100644
 --- a/design.json
 +++ b/design.json
 @@ -65,7 +65,7 @@
@@ -11,11 +9,10 @@ index 134cb29..6a91bcd 100644
        "+test=credit +seed=12",
        "+test=slots +seed=11"
      ]
-diff --git a/tb/nwp_host_model.sv b/tb/nwp_host_model.sv
-index 0a436b9..8d00575 100644
+diff -ruN a/tb/nwp_host_model.sv b/tb/nwp_host_model.sv
 --- a/tb/nwp_host_model.sv
 +++ b/tb/nwp_host_model.sv
-@@ -271,6 +271,8 @@ module nwp_host_model
+@@ -271,6 +271,8 @@
          wd_busy = 1'b0;
          host_wd_tvalid <= 1'b0;
          data_beats++;
@@ -24,11 +21,10 @@ index 0a436b9..8d00575 100644
          if (wd_beat == wd_current.beats - 1) begin
            wd_current.last_beat_cycle = cycle;
            wd_current.data_done = 1'b1;
-diff --git a/tb/nwp_tb.sv b/tb/nwp_tb.sv
-index 6a7a261..4151780 100644
+diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
 --- a/tb/nwp_tb.sv
 +++ b/tb/nwp_tb.sv
-@@ -423,7 +423,7 @@ module nwp_tb;
+@@ -423,7 +423,7 @@
  
    // the core holds what was written once the ring reads it back
    task automatic confirm(logic [31:0] control, int namespaces);
@@ -37,7 +33,7 @@ index 6a7a261..4151780 100644
      for (int n = 0; n < namespaces; n++)
        poll_register(REG_NSID + 16'(n), ns_value(n), '1, "NSID entry after configuration");
      model.set_control(control);
-@@ -434,7 +434,7 @@ module nwp_tb;
+@@ -434,7 +434,7 @@
  
    task automatic set_control(logic [31:0] control);
      ring_write(REG_CONTROL, control);
@@ -46,7 +42,7 @@ index 6a7a261..4151780 100644
      model.set_control(control);
      wait_cycles(200);
    endtask
-@@ -1865,7 +1865,7 @@ module nwp_tb;
+@@ -1865,7 +1865,7 @@
  
      // CONTROL keeps its defined fields, FENCE ignores zeros and idle namespaces, every NSID entry
      ring_write(REG_CONTROL, 32'hFFFF_9F53);
@@ -55,7 +51,7 @@ index 6a7a261..4151780 100644
      ring_write(REG_FENCE, 32'hFFFF_FFFF);
      wait_cycles(300);
      expect_register(REG_FENCE, 32'h0, '1, "FENCE after writing ones with nothing fenced");
-@@ -2198,6 +2198,250 @@ module nwp_tb;
+@@ -2198,6 +2198,250 @@
      check_idle_registers();
    endtask
  
@@ -306,27 +302,26 @@ index 6a7a261..4151780 100644
    // random mix of every command kind and answer, with back-pressure everywhere
    task automatic test_random();
      nwp_command list [$];
-@@ -2474,6 +2718,7 @@ module nwp_tb;
+@@ -2506,6 +2750,7 @@
        "random": watchdog_cycles = 100000;
        "slots": watchdog_cycles = 300000;
        "credit": watchdog_cycles = 100000;
 +      "hold": watchdog_cycles = 100000;
        default: watchdog_cycles = 150000;
      endcase
-     power_on();
-@@ -2489,6 +2734,7 @@ module nwp_tb;
-       "random": test_random();
+     if (then_name != "")
+@@ -2524,6 +2769,7 @@
        "slots": test_slots();
+       "duplicates": test_duplicates();
        "credit": test_credit();
 +      "hold": test_hold();
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
-     note($sformatf("%0d cycles, %0d submissions, %0d completions, %0d capsules", cycle, u_host.submissions,
-diff --git a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
-index 7a39431..5216ffa 100644
+ 
+diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
 --- a/tb/nwp_tb_pkg.sv
 +++ b/tb/nwp_tb_pkg.sv
-@@ -15,6 +15,12 @@ package nwp_tb_pkg;
+@@ -15,6 +15,12 @@
    // a command whose intake or last beat falls this close after a fence is set may see either state
    localparam int FENCE_WINDOW = 64;
  
@@ -339,7 +334,7 @@ index 7a39431..5216ffa 100644
    // completion status fields, (DNR << 14) | (SCT << 8) | SC
    localparam logic [14:0] ST_SUCCESS = 15'h0000;
    localparam logic [14:0] ST_INVALID_FIELD = 15'h0002;
-@@ -176,6 +182,7 @@ package nwp_tb_pkg;
+@@ -176,6 +182,7 @@
      int sq_count;
      bit data_done;
      longint last_beat_cycle = -1;
@@ -347,7 +342,7 @@ index 7a39431..5216ffa 100644
      int beats_sent;
  
      // intake outcome
-@@ -217,6 +224,8 @@ package nwp_tb_pkg;
+@@ -217,6 +224,8 @@
      nwp_command must_follow;
      bit local_source;
      bit local_credit;
@@ -356,7 +351,7 @@ index 7a39431..5216ffa 100644
      int cq_lane = -1;
      longint cq_valid_cycle = -1;
      longint cq_cycle = -1;
-@@ -231,6 +240,11 @@ package nwp_tb_pkg;
+@@ -231,6 +240,11 @@
        return (int'(nlb) + 1) * BEATS_PER_LBA;
      endfunction
  
@@ -368,7 +363,7 @@ index 7a39431..5216ffa 100644
      function string name();
        string text;
        text = $sformatf("command %0d (queue %0d, CID %0h, opcode %0h, FUSE %0b, NSID %0h, SLBA %0h, NLB %0d",
-@@ -264,6 +278,11 @@ package nwp_tb_pkg;
+@@ -264,6 +278,11 @@
      int qsize_log2 = 8;
      int retry_limit = 3;
      int slot_limit = 56;
@@ -380,7 +375,7 @@ index 7a39431..5216ffa 100644
      logic [31:0] nsid_table [NAMESPACES];
      bit fence [NAMESPACES];
      longint fence_set_cycle [NAMESPACES];
-@@ -297,6 +316,7 @@ package nwp_tb_pkg;
+@@ -297,6 +316,7 @@
        qsize_log2 = 8;
        retry_limit = 3;
        slot_limit = 56;
@@ -388,7 +383,7 @@ index 7a39431..5216ffa 100644
        for (int n = 0; n < NAMESPACES; n++) begin
          nsid_table[n] = '0;
          fence[n] = 1'b0;
-@@ -351,6 +371,40 @@ package nwp_tb_pkg;
+@@ -351,6 +371,40 @@
        qsize_log2 = int'(value[3:0]);
        retry_limit = int'(value[6:4]);
        slot_limit = value[14:8] == 0 ? 1 : int'(value[14:8]);
@@ -429,7 +424,7 @@ index 7a39431..5216ffa 100644
      endfunction
  
      function int lookup(logic [31:0] nsid);
-@@ -424,7 +478,10 @@ package nwp_tb_pkg;
+@@ -424,7 +478,10 @@
            release_slot(command);
            release_slot(command.partner);
          end else begin
@@ -441,7 +436,7 @@ index 7a39431..5216ffa 100644
              arm(command, ST_NS_FENCED, ORDER_NONE, order_counter);
            release_slot(command);
          end
-@@ -447,7 +504,7 @@ package nwp_tb_pkg;
+@@ -447,7 +504,7 @@
          command.partner.slot_open = 1'b1;
          open_slots += 2;
        end else begin
@@ -450,7 +445,7 @@ index 7a39431..5216ffa 100644
            command.completion_armed = 1'b0;
          command.slot_open = 1'b1;
          open_slots++;
-@@ -585,8 +642,10 @@ package nwp_tb_pkg;
+@@ -585,8 +642,10 @@
        command.mismatch = beats != command.expected_beats();
        if (command.first_half)
          return;
@@ -462,7 +457,7 @@ index 7a39431..5216ffa 100644
  
        // a length mismatch of either half takes precedence over a fence
        if (command.second_half) begin
-@@ -620,7 +679,9 @@ package nwp_tb_pkg;
+@@ -620,7 +679,9 @@
          arm(command, ST_NS_FENCED, ORDER_NONE, seq);
          release_slot(command);
        end else begin
@@ -473,7 +468,7 @@ index 7a39431..5216ffa 100644
            arm(command, ST_SUCCESS, ORDER_LOCAL, seq);
          command.forward_expected = 1'b1;
          forward_queue.push_back(command);
-@@ -815,7 +876,7 @@ package nwp_tb_pkg;
+@@ -815,7 +876,7 @@
        end
  
        if (status == ST_SUCCESS) begin
@@ -482,7 +477,7 @@ index 7a39431..5216ffa 100644
            arm(command, ST_SUCCESS, ORDER_REMOTE, ++order_counter);
          clear_busy(command);
          release_slot(command);
-@@ -826,9 +887,12 @@ package nwp_tb_pkg;
+@@ -826,9 +887,12 @@
          command.resend_expected = 1'b1;
          return;
        end
