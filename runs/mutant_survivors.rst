@@ -1,5 +1,5 @@
-R21: the five mutant survivors, one caught by a new test and four left open
-===========================================================================
+The five mutant survivors, one caught by a new test and four left open
+======================================================================
 
 Sign-off's mutant draw on the frozen RTL left five survivors: 29, 91, 94, 98 and 103. R18 read
 them as changes to the slot state that nothing reads. We wrote each one into the RTL as a patch

@@ -122,6 +122,20 @@ lies on or within 1 um of a supply shape. It failed on R20's abstract (65 shapes
 passes on R21's (65 shapes open, 197 M9 obstructions). The integration notes say how the chip
 joins the straps.
 
+Mutant survivors
+----------------
+
+``runs/mutant_survivors.rst`` takes the five survivors one by one. Mutant 94 was misread in R18:
+it leaves a slot in SENT after its final reply, so a duplicate response in the few cycles before
+the release is matched, not dropped. A new bench task (``+then=duplicates`` behind the fused run)
+sends every response twice and kills it; with it the control draw catches 17 of 20. Mutants 29, 91,
+98 and 103 are neither killed nor proved: the equivalence checker gave no answer from reset at the
+top within 1,800 s, and at the slot table's ports it finds a difference that needs an input
+sequence which the rest of the design never makes. The values they change sit in the 384 flops of
+``u_fabric.u_slot_table.state``, whose FREE, TAKEN, HELD, QUEUED and FINISH codes only label a
+slot's step and reach no port. The duplicates task came after the R21 sign-off run; the bench
+passes with it on the base and on both ECO revisions.
+
 Results
 -------
 

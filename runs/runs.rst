@@ -210,9 +210,18 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 0
      - 84,360 logic cells, 17,864 um²
+   * - R22
+     - ECO 1 and ECO 2 stages on R21's database, own checks; not signed off
+     - ECO stage
+     - -101.0 (ECO 1), +5.8 (ECO 2)
+     - -5,136 (ECO 1), 0 (ECO 2)
+     - +1.2
+     - 0
+     - 0
+     - ECO 1: 34 cells added; ECO 2: 37 and 303 repair buffers
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
 (R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
 ``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), ``r17_grid_straps.rst`` (R17),
-``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), ``r21_outline_and_findings.rst`` (R21), ``mutant_survivors.rst`` for the five mutants that survive the bench, and
+``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), ``r21_outline_and_findings.rst`` (R21), ``r22_eco1_first_stage.rst`` (R22), ``mutant_survivors.rst`` for the five mutants that survive the bench, and
 ``checks_seen_failing.rst`` for the project's own checks.
