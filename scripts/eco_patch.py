@@ -1413,6 +1413,10 @@ class Engine:
                     rename[net] = self.fresh_name()
         for master, pins, _ in planned:
             name = self.fresh_name()
+            if self.arguments.new_cell_vt:
+                twin = re.sub(r"_ASAP7_75t_S?[LR]$", "_ASAP7_75t_" + self.arguments.new_cell_vt, master)
+                if twin in self.cells and self.cells[twin].kind == "logic":
+                    master = twin
             connected = {pin: rename.get(net, net) for pin, net in pins.items()}
             self.routed.add_instance(name, master, connected)
             self.pending_cells.append(name)
@@ -1550,6 +1554,10 @@ class Engine:
 
         options = []
         routed_nets = self.candidates_routed(wrong)
+        if self.arguments.point:
+            routed_nets = [net for net in routed_nets if net in self.arguments.point]
+        if self.arguments.no_constant_points:
+            routed_nets = [net for net in routed_nets if self.routed_values[net] not in (0, mask)]
         log(f"  {len(routed_nets)} routed nets in the fan-in of wrong endpoints")
         examined = 0
         started = time.time()
@@ -1638,7 +1646,7 @@ class Engine:
                     continue
                 if gate is not None:
                     output = "$gate"
-                    master = self.arguments.and_gate if gate == "and" else self.arguments.or_gate
+                    master = self.gate_master(gate, net)
                     planned = planned + [(master, {"A": net, "B": top, "Y": output}, None)]
                     top = output
                 if top == net:
@@ -1663,6 +1671,16 @@ class Engine:
                 f"{best['before']} -> {best['left']} endpoint-patterns, {best['cost']} cells, "
                 f"{best['violations']} of {best['care']} care patterns violated")
         return best
+
+    def gate_master(self, gate, net):
+        """The gate that takes over a point's loads, as strong as its load count asks."""
+        master = self.arguments.and_gate if gate == "and" else self.arguments.or_gate
+        if not self.arguments.size_gates:
+            return master
+        loads = len(self.routed.loads.get(net, ()))
+        size = 2 if loads <= 6 else 4 if loads <= 20 else 6
+        sized = re.sub(r"x\d+(_ASAP7)", rf"x{size}\1", master)
+        return sized if sized in self.cells else master
 
     def fanout_nets(self, net):
         routed = self.routed
@@ -2217,6 +2235,14 @@ def parse_arguments():
                         help="add every cell new, to be placed beside its logic, instead of rewiring spares")
     parser.add_argument("--and-gate", default="AND2x2_ASAP7_75t_L")
     parser.add_argument("--or-gate", default="OR2x2_ASAP7_75t_L")
+    parser.add_argument("--point", action="append", default=[],
+                        help="routed net that may take a new function (repeatable); without it, any net may")
+    parser.add_argument("--no-constant-points", action="store_true",
+                        help="never give a new function to a net that is constant in every pattern")
+    parser.add_argument("--new-cell-vt", choices=["L", "SL", "R"],
+                        help="threshold flavour of every new logic cell")
+    parser.add_argument("--size-gates", action="store_true",
+                        help="size a gate at a point by the point's load count")
     parser.add_argument("--gate-in", choices=["off", "on", "first"], default="off",
                         help="also try the old value of a point gated by a new term (first: prefer it)")
     parser.add_argument("--verbose", action="store_true")
