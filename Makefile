@@ -302,6 +302,14 @@ ECO_TREE_FILES := design.json rtl tb
 ECO_PATCHES_eco1 := eco/eco1_bench.patch eco/eco1_rtl.patch
 ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) eco/eco2_bench.patch eco/eco2_rtl.patch
 ECO_START_eco1 := base
+
+# ECO 1 lands on the poster loop. Its reserve term gates the base's credit decision where that
+# decision leaves for its loads: lane 0's result (_09373_) with its buffered copy (net7855) and its
+# duplicate (net5746), lane 1's result (_09348_), and lane 1's pairing term (_08057_). Gated there,
+# the new compare runs beside the old one instead of ahead of it, and its cells are SLVT like the
+# loop's own. Left to choose freely, the patch moved loads onto weak new gates and missed by 100 ps.
+ECO_PATCH_ARGS_eco1 := --gate-in first --size-gates --new-cell-vt SL \
+	--point _09373_ --point net7855 --point net5746 --point _09348_ --point _08057_
 ECO_START_eco2 := eco1
 ECO_LIBERTY = $(EQUIV_LIBERTY)
 
@@ -339,7 +347,7 @@ build/$(1)/start.v: $$(call revision_dir,$$(ECO_START_$(1)))/final.odb scripts/e
 build/$(1)/patch.tcl: build/$(1)/start.v build/$(1)/synth/nwp.v $$(call revision_dir,$$(ECO_START_$(1)))/synth/nwp.v scripts/eco_patch.py
 	python3 scripts/eco_patch.py --routed build/$(1)/start.v --new build/$(1)/synth/nwp.v \
 		--old $$(call revision_dir,$$(ECO_START_$(1)))/synth/nwp.v \
-		$$(addprefix --liberty ,$$(ECO_LIBERTY)) --no-spares --prefix $(1)_ --tcl $$@ --report build/$(1)/patch.txt \
+		$$(addprefix --liberty ,$$(ECO_LIBERTY)) --no-spares $$(ECO_PATCH_ARGS_$(1)) --prefix $(1)_ --tcl $$@ --report build/$(1)/patch.txt \
 		> build/$(1)/patch.log 2>&1 || { tail -20 build/$(1)/patch.log; exit 1; }
 	tail -5 build/$(1)/patch.txt
 

@@ -15,9 +15,6 @@ gds = "build/eco1/nwp.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-# the gates that the patch leaves dead, removed by the ECO stage (build/eco1/summary.txt)
-except = ["_11793_", "_11805_", "_13126_", "rebuffer13023", "remap13194"]
-reason = "ECO 1 replaces the lane commit logic at its rectification points, and these gates of the old logic drive nothing after it"
 
 # cells that the ECO adds or moves
 [[goal]]
