@@ -1228,16 +1228,37 @@ class Engine:
             result += 1
         return result
 
-    def lookup(self, value, forbidden):
+    def lookup(self, value, forbidden, cut_only=False):
         for net in self.routed_table.get(value, ()):
-            if net not in forbidden:
+            if net not in forbidden and (not cut_only or self.routed_cut_point(net)):
                 return net
         return None
 
+    def routed_cut_point(self, net):
+        """True for a net that buffers and inverters lead back to a register, port, macro or tie."""
+        netlist = self.routed
+        for _ in range(64):
+            driver = netlist.driver.get(net)
+            if driver is None or driver[0].startswith("$") or driver[0] in self.routed_model.ties:
+                return True
+            cell = self.cells[netlist.instances[driver[0]].master]
+            if cell.kind != "logic":
+                return True
+            if len(cell.inputs) != 1:
+                return False
+            net = netlist.instances[driver[0]].pins.get(cell.inputs[0])
+            if net is None:
+                return False
+        return False
+
     # copying new logic
 
-    def plan(self, target_net, inverted, forbidden):
-        """Cells that rebuild a net of the new netlist from routed nets; returns (cells, net)."""
+    def plan(self, target_net, inverted, forbidden, exact=False):
+        """Cells that rebuild a net of the new netlist from routed nets; returns (cells, net).
+
+        With exact set, only registers, ports, macros and ties are taken from the routed netlist
+        by signature, and every gate between them is copied, since a gate that agrees on every
+        pattern may still differ on a rare one (an address decode, say)."""
         new = self.new
         mask = self.mask
         values = self.new_values
@@ -1257,13 +1278,17 @@ class Engine:
             value = values[net] ^ (mask if invert else 0)
             driver = new.driver.get(net)
             tie_driven = driver is not None and driver[0] in self.new_model.ties
-            if tie_driven or not self.rare(value) or driver is None or driver[0] == "$port":
-                found = self.lookup(value, forbidden)
+            cut_point = driver is None or driver[0].startswith("$") or tie_driven or \
+                cells[new.instances[driver[0]].master].kind != "logic"
+            if exact and not cut_point:
+                pass
+            elif tie_driven or not self.rare(value) or driver is None or driver[0] == "$port":
+                found = self.lookup(value, forbidden, exact)
                 if found is not None:
                     memo[key] = found
                     return found
                 if not self.rare(value) or tie_driven:
-                    found = self.lookup(value ^ mask, forbidden)
+                    found = self.lookup(value ^ mask, forbidden, exact)
                     if found is not None:
                         output = temporary()
                         planned.append((self.inverter, {"A": found, "Y": output}, net))
@@ -1376,7 +1401,7 @@ class Engine:
                 if net is None:
                     continue
                 try:
-                    planned, top = self.plan(net, False, frozenset())
+                    planned, top = self.plan(net, False, frozenset(), self.arguments.exact_cones)
                 except PlanError as error:
                     fail(f"cannot build {name}/{pin}: {error}")
                 output = self.commit(planned, top)
@@ -1422,8 +1447,31 @@ class Engine:
             self.pending_cells.append(name)
         return rename.get(top, top)
 
+    def assign(self, routed_net, new_net):
+        """A point whose new function is named, where sampling alone can't tell near misses apart."""
+        if routed_net not in self.routed.driver:
+            fail(f"--assign: no routed net {routed_net}")
+        if new_net not in self.new_values:
+            fail(f"--assign: no new net {new_net}")
+        self.build_routed_table()
+        wrong = self.compare_endpoints()[0]
+        before = sum(popcount(v) for v in wrong.values())
+        try:
+            planned, top = self.plan(new_net, False, self.fanout_nets(routed_net), self.arguments.exact_cones)
+        except PlanError as error:
+            fail(f"--assign {routed_net}={new_net}: {error}")
+        self.apply({"net": routed_net, "function": new_net, "inverted": False, "planned": planned,
+                    "top": top, "cost": len(planned), "before": before, "left": 0, "violations": 0,
+                    "care": 0, "gate": None})
+        self.refresh_routed()
+        left = sum(popcount(v) for v in self.compare_endpoints()[0].values())
+        log(f"  assigned {routed_net} <- {new_net}: {before} -> {left} endpoint-patterns, {len(planned)} cells")
+
     def rectify(self):
         arguments = self.arguments
+        for item in arguments.assign:
+            routed_net, _, new_net = item.partition("=")
+            self.assign(routed_net, new_net)
         for step in range(arguments.max_points):
             wrong, missing, extra = self.compare_endpoints()
             if missing:
@@ -2237,6 +2285,10 @@ def parse_arguments():
     parser.add_argument("--or-gate", default="OR2x2_ASAP7_75t_L")
     parser.add_argument("--point", action="append", default=[],
                         help="routed net that may take a new function (repeatable); without it, any net may")
+    parser.add_argument("--assign", action="append", default=[],
+                        help="ROUTED=NEW: the routed net takes the function of this new net before any search")
+    parser.add_argument("--exact-cones", action="store_true",
+                        help="copy the whole cone of a new register or an assigned point down to registers and ports")
     parser.add_argument("--no-constant-points", action="store_true",
                         help="never give a new function to a net that is constant in every pattern")
     parser.add_argument("--new-cell-vt", choices=["L", "SL", "R"],
