@@ -503,7 +503,11 @@ module nwp_tb;
   endtask
 
   // resets
+  // A test can end on a ring clock edge, where the ring model samples in the same time step, so
+  // the resets are asserted off both clock edges, as the other power-on tasks do.
   task automatic power_on();
+    @(posedge clk);
+    #(period_ns * 0.3);
     core_in_reset = 1'b1;
     ring_in_reset = 1'b1;
     rst_n = 1'b0;
