@@ -311,6 +311,13 @@ ECO_START_eco1 := base
 ECO_PATCH_ARGS_eco1 := --gate-in first --size-gates --new-cell-vt SL \
 	--point _09373_ --point net7855 --point net5746 --point _09348_ --point _08057_
 ECO_START_eco2 := eco1
+
+# ECO 2's new registers sit behind ring frame decodes, which random patterns almost never hit, so
+# their cones are copied whole down to registers and ports. The CONTROL read-back takes the decode's
+# new function at the AND gate that joins it (u_ring._08055_), as the equivalence checker named it
+# against the resynthesized netlist (u_ring._06617_). Searched by sampling alone, both agreed with
+# every pattern and still differed on a write or read of CONTROL.
+ECO_PATCH_ARGS_eco2 := --no-constant-points --exact-cones --assign u_ring._08055_=u_ring._06617_
 ECO_LIBERTY = $(EQUIV_LIBERTY)
 
 revision_dir = $(if $(filter base,$(1)),$(FLOW_DIR),build/$(1))
