@@ -33,7 +33,7 @@ STAMP_FILES_route = flow/route.tcl $(FLOW_COMMON)
 STAMP_FILES_leaves = flow/clock_leaves.tcl $(FLOW_COMMON)
 STAMP_FILES_eco = flow/eco_hold.tcl $(FLOW_COMMON)
 STAMP_FILES_final_timing = flow/final_timing.tcl $(FLOW_COMMON)
-STAMP_FILES_handoff = flow/handoff.tcl $(FLOW_COMMON)
+STAMP_FILES_handoff = flow/handoff.tcl constraints/nwp_shift.sdc $(FLOW_COMMON)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -153,11 +153,12 @@ $(GDS): $(FLOW_DIR)/final.odb scripts/stream_gds.py
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_SLOW := $(addprefix $(HANDOFF_DIR)/,nwp.lef nwp.v nwp.sdc nwp_slow.lib nwp_slow.spef)
 HANDOFF_FAST := $(addprefix $(HANDOFF_DIR)/,nwp_fast.lib nwp_fast.spef)
+HANDOFF_SHIFT := $(HANDOFF_DIR)/nwp_shift.sdc
 
 .PHONY: handoff handoff-base
 handoff: handoff-base eco2-handoff
 
-handoff-base: $(HANDOFF_DIR)/nwp.gds $(HANDOFF_SLOW) $(HANDOFF_FAST)
+handoff-base: $(HANDOFF_DIR)/nwp.gds $(HANDOFF_SLOW) $(HANDOFF_FAST) $(HANDOFF_SHIFT)
 	@for view in $^; do test -s $$view || { echo "hand-off: $$view is empty"; exit 1; }; done
 	scripts/check_abstract $(HANDOFF_DIR)/nwp.lef
 	ls -l $^
@@ -168,6 +169,9 @@ $(HANDOFF_SLOW) &: $(FLOW_DIR)/final.odb $(call stamp,handoff)
 
 $(HANDOFF_FAST) &: $(FLOW_DIR)/final.odb $(call stamp,handoff)
 	HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_fast.log)
+
+$(HANDOFF_SHIFT): $(FLOW_DIR)/final.odb $(call stamp,handoff)
+	HANDOFF_CORNER=shift $(call layout,flow/handoff.tcl,$(FLOW_DIR)/handoff_shift.log)
 
 $(HANDOFF_DIR)/nwp.gds: $(GDS)
 	mkdir -p $(@D)
@@ -377,8 +381,9 @@ $(1): build/$(1)/nwp.gds
 $(1)-handoff: build/$(1)/nwp.gds build/$(1)/final.odb
 	HANDOFF_CORNER=slow FLOW_DIR=build/$(1) $$(call layout,flow/handoff.tcl,build/$(1)/handoff_slow.log)
 	HANDOFF_CORNER=fast FLOW_DIR=build/$(1) $$(call layout,flow/handoff.tcl,build/$(1)/handoff_fast.log)
+	HANDOFF_CORNER=shift FLOW_DIR=build/$(1) $$(call layout,flow/handoff.tcl,build/$(1)/handoff_shift.log)
 	cp build/$(1)/nwp.gds build/$(1)/handoff/nwp.gds
-	@for view in nwp.gds nwp.lef nwp.v nwp.sdc nwp_slow.lib nwp_fast.lib nwp_slow.spef nwp_fast.spef; do \
+	@for view in nwp.gds nwp.lef nwp.v nwp.sdc nwp_shift.sdc nwp_slow.lib nwp_fast.lib nwp_slow.spef nwp_fast.spef; do \
 		test -s build/$(1)/handoff/$$$$view || { echo "hand-off: build/$(1)/handoff/$$$$view is empty"; exit 1; }; done
 	scripts/check_abstract build/$(1)/handoff/nwp.lef
 	ls -l build/$(1)/handoff

@@ -174,8 +174,8 @@ The views are built by ``make handoff`` under ``build/``.
      - the final netlist, with scan flops, stitched chains, port buffers and the hold ECO's cells
    * - SPEF, SS and FF
      - parasitics extracted from the routed design, one file a corner. ASAP7 has one set of wire values, so the two differ only in rounding.
-   * - SDC
-     - the ``func`` constraints as the slow session read them, in ps and fF, with each port delay's reference register written out and without driving cells
+   * - SDC, one a mode
+     - ``nwp.sdc`` holds the ``func`` constraints and ``nwp_shift.sdc`` the ``shift`` constraints, each as a slow session read them, in ps and fF, with each port delay's reference register written out and without driving cells
 
 Each Liberty view is written in a session that loads its corner alone, because with both corners loaded the fast view took the slow clock-to-output and hid hold misses at the top. The views leave out the 162 constant outputs and 490 unread inputs, which have no arcs. The timing model also leaves out the exceptions that use ``-to``, which are the internal ring-to-core crossings, so no port arc changes.
 

@@ -9,10 +9,16 @@ file mkdir $handoff_dir
 # libraries of one corner
 # With both corners loaded, the fast view took the slow corner's clock-to-output and hid hold
 # misses at the top, so each corner's view is written in a session of its own.
+# The shift session writes only that mode's constraints, at the slow corner.
+set mode_sdc_files $sdc_files
 switch -- $corner {
   slow { set corner_liberty_files $liberty_files }
   fast { set corner_liberty_files $liberty_files_fast }
-  default { error "handoff: HANDOFF_CORNER is '$corner', not slow or fast" }
+  shift {
+    set corner_liberty_files $liberty_files
+    set mode_sdc_files {constraints/nwp_shift.sdc constraints/nwp_interfaces.sdc}
+  }
+  default { error "handoff: HANDOFF_CORNER is '$corner', not slow, fast or shift" }
 }
 set_thread_count $thread_count
 define_corners $corner
@@ -20,13 +26,15 @@ foreach file $corner_liberty_files { read_liberty -corner $corner $file }
 read_db $flow_dir/final.odb
 
 # parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_spef $handoff_dir/nwp_$corner.spef
+if {$corner ne "shift"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  write_spef $handoff_dir/nwp_$corner.spef
+}
 
 # constraints without drivers
 # The timing model adds the clock port's driver to every arc, so we read copies without set_driving_cell.
 set clock_tree_built 1
-foreach file $sdc_files {
+foreach file $mode_sdc_files {
   set source [open $file]
   set text [read $source]
   close $source
@@ -37,6 +45,11 @@ foreach file $sdc_files {
   read_sdc $copy
 }
 set_propagated_clock [all_clocks]
+
+if {$corner eq "shift"} {
+  write_sdc -no_timestamp $handoff_dir/nwp_shift.sdc
+  exit
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
