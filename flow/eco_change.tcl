@@ -123,6 +123,8 @@ proc eco_add_register {name master clock_source connections} {
     error "$::eco: register $name is a $master, which has no scan twin"
   }
   set twin [$::db findMaster SDF${edge}x${size}_$flavour]
+  # The database keeps register names with escaped brackets, as read from the netlist.
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $::block $twin $name]
   connect_pins $inst [dict remove $connections CLK]
   lappend ::added_registers [list $inst $clock_source]

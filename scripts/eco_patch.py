@@ -1197,6 +1197,12 @@ class Engine:
             if driver[0] == "$port":
                 if driver[1] in self.hold or driver[1].split("[")[0] in self.hold:
                     continue
+                # A buffered input port is reached through its buffer, never beside it.
+                loads = netlist.loads.get(net, ())
+                if loads and all(len(self.cells[netlist.instances[name].master].inputs) == 1
+                                 and self.cells[netlist.instances[name].master].kind == "logic"
+                                 for name, _ in loads):
+                    continue
             elif driver[0] in self.routed_model.ties:
                 if driver[0].startswith("SPARE_"):
                     continue
