@@ -2299,6 +2299,10 @@ module nwp_tb;
     end
     note($sformatf("%0d cycles, %0d submissions, %0d completions, %0d capsules", cycle, u_host.submissions,
                    u_host.completions, u_target.capsules));
+    if (slot_checker_bound) begin
+      note($sformatf("slot invariants: %0d takes, %0d dones, %0d response decisions, %0d partner reads checked",
+                     slot_take_checks, slot_done_checks, slot_decision_checks, slot_partner_checks));
+    end
     finish_run();
   end
 

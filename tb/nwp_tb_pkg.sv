@@ -54,6 +54,13 @@ package nwp_tb_pkg;
   string first_error = "";
   longint first_error_cycle = 0;
 
+  // slot invariant checks, counted by the checker bound into the RTL
+  bit slot_checker_bound = 1'b0;
+  longint slot_take_checks = 0;
+  longint slot_done_checks = 0;
+  longint slot_decision_checks = 0;
+  longint slot_partner_checks = 0;
+
   function automatic void fail(string message);
     errors++;
     if (errors == 1)
