@@ -35,6 +35,10 @@ CHECK_TIMEOUT ?= 600
 simulate_rtl_check = timeout $(CHECK_TIMEOUT) poppy sim -f $(1) --top $(2) --seed 1 -G NUM_QP=$(NUM_QP) \
 	--threads $(DFT_THREADS) --build-threads $(DFT_THREADS) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
+# $(call simulate_bench,FILE_LIST,TOP,PLUSARGS,LOG): one run of a self-checking bench, judged by its log
+simulate_bench = timeout $(CHECK_TIMEOUT) poppy sim -f $(1) --top $(2) --seed 1 --threads $(DFT_THREADS) \
+	--build-threads $(DFT_THREADS) $(3) > $(4) 2>&1
+
 # $(call simulate_gate_check,FILE_LIST,TOP,LOG,PLUSARGS): a gate netlist with function-only cell models
 simulate_gate_check = timeout $(CHECK_TIMEOUT) poppy sim -f $(1) --top $(2) --seed 1 -nospecify $(4) \
 	--threads $(DFT_THREADS) --build-threads $(DFT_THREADS) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
