@@ -220,6 +220,33 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 test:
 	signoff run signoff/nwp.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
+# Slot invariants that the mutant proofs assume, checked by tb/nwp_slot_checker.sv inside the RTL in
+# every run of the bench, in the simulator and in Verilator. Sign-off's bench may not reach inside the
+# design, so the checker is in the simulator's file list alone and these runs are the project's own.
+INVARIANT_DIR ?= build/invariants
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+
+.PHONY: slot-invariants
+slot-invariants:
+	@test -n "$(BENCH_RUNS)" || { echo "no bench runs: design.json is missing"; exit 1; }
+	mkdir -p $(INVARIANT_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 1000 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+		-j $(DFT_THREADS) --top-module nwp_tb -Mdir $(INVARIANT_DIR)/verilator -o bench -f tb/sim.f \
+		> $(INVARIANT_DIR)/verilator.log 2>&1 || { tail -20 $(INVARIANT_DIR)/verilator.log; exit 1; }
+	@status=0; for run in $(BENCH_RUNS); do \
+		plusargs=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -d '+'); \
+		$(call simulate_bench,tb/sim.f,nwp_tb,$$plusargs,$(INVARIANT_DIR)/sim_$$name.log); \
+		$(INVARIANT_DIR)/verilator/bench $$plusargs > $(INVARIANT_DIR)/verilator_$$name.log 2>&1; \
+		for log in $(INVARIANT_DIR)/sim_$$name.log $(INVARIANT_DIR)/verilator_$$name.log; do \
+			if scripts/bench_verdict BENCH $$log > /dev/null && grep -q 'slot invariants:' $$log; then \
+				echo "$$log: $$(grep -h 'slot invariants:' $$log | sed 's/.*invariants: //')"; \
+			else \
+				echo "$$log: FAIL"; status=1; \
+			fi; \
+		done; \
+	done; exit $$status
+
 # what every landing must pass
 ci: test eco1-test eco2-test xcheck check-floorplan paths early scan-flush check-route loop equiv
 

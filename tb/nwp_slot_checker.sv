@@ -35,11 +35,19 @@ module nwp_slot_checker
   assign stage_pair = stage_kind == KIND_COMPARE || stage_kind == KIND_FUSED_WRITE;
   assign other_half = stage_kind == KIND_COMPARE ? KIND_FUSED_WRITE : KIND_COMPARE;
 
+  // Checks start once a reset has acted. A decision in the first cycle of a later core reset is still
+  // checked, because the slot table writes its outcome there.
+  logic armed = 1'b0;
+
   initial begin
     slot_checker_bound = 1'b1;
   end
 
   always @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+
     // the intake takes only a free slot
     if (rst_n && take_valid) begin
       slot_take_checks++;
@@ -58,7 +66,7 @@ module nwp_slot_checker
     end
 
     // every decided response belongs to a command, and its slot waits for it
-    if (rst_n && stage_valid) begin
+    if (armed && stage_valid) begin
       slot_decision_checks++;
       if (!(stage_kind inside {KIND_PLAIN, KIND_FUA, KIND_COMPARE, KIND_FUSED_WRITE})) begin
         fail($sformatf("slot %0d: response decided for a slot of kind %0d", stage_slot, stage_kind));
@@ -70,7 +78,7 @@ module nwp_slot_checker
     end
 
     // a fused half is decided against the other half of its own pair
-    if (rst_n && stage_valid && stage_pair) begin
+    if (armed && stage_valid && stage_pair) begin
       slot_partner_checks++;
       if (!(read_valid && read_slot == stage_partner)) begin
         fail($sformatf("slot %0d: partner read of slot %0d (valid %0b), expected slot %0d", stage_slot,
