@@ -226,7 +226,7 @@ test:
 INVARIANT_DIR ?= build/invariants
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 
-.PHONY: slot-invariants
+.PHONY: slot-invariants mutant-proofs
 slot-invariants:
 	@test -n "$(BENCH_RUNS)" || { echo "no bench runs: design.json is missing"; exit 1; }
 	mkdir -p $(INVARIANT_DIR)
@@ -246,6 +246,16 @@ slot-invariants:
 			fi; \
 		done; \
 	done; exit $$status
+
+# Mutant survivors proved equal to the RTL at a unit's ports, with the slot invariants assumed;
+# outside CI, and each proof runs on one thread (make -j 4 mutant-proofs)
+MUTANT_PROOFS ?= 29 91 98 103
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+
+mutant-proofs: $(MUTANT_PROOFS:%=mutant-proof-%)
+
+mutant-proof-%:
+	scripts/mutant_proof $* $(MUTANT_PROOF_DIR)/$*
 
 # what every landing must pass
 ci: test eco1-test eco2-test xcheck check-floorplan paths early scan-flush check-route loop equiv
