@@ -234,6 +234,18 @@ foreach item $added_registers {
   puts "$eco: [$inst getName] on clock leaf [$best getName], ahead of [$nearest_flop getName] in its chain"
 }
 
+# slew and load of the nets that the change loads
+# Every start cell is held as it is, so the repair can only size new cells and buffer new loads.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_design
+foreach inst $held { $inst setDoNotTouch 0 }
+
 # nets whose pins changed since the start, or that meet a resized cell
 proc changed_nets {} {
   set changed {}
