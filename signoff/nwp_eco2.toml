@@ -17,8 +17,11 @@ start = "build/eco1/final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 # ECO 2's three new flops join clock leaves, and the gates that its patch leaves dead are removed
 # (build/eco2/summary.txt)
+# The new flops' names hold brackets, which the layout writes escaped; each is listed both as written
+# and unescaped.
 except = ["u_ring.control[14]$_SDFFE_PP0P_", "u_ring.control_register[14]$_SDFFE_PP0P_",
-  "u_ring.transfer_control[14]$_DFFE_PP_", "rebuffer4090", "rebuffer4205", "u_intake._06329_",
+  "u_ring.transfer_control[14]$_DFFE_PP_", 'u_ring.control\[14\]$_SDFFE_PP0P_',
+  'u_ring.control_register\[14\]$_SDFFE_PP0P_', 'u_ring.transfer_control\[14\]$_DFFE_PP_', "rebuffer4090", "rebuffer4205", "u_intake._06329_",
   "u_intake._06331_", "u_ring._14040_", "u_ring._14059_", "u_ring._14078_", "u_ring._14079_",
   "u_ring._14084_", "u_ring._14093_", "u_ring._14094_", "u_ring._14245_"]
 reason = "ECO 2 adds one CONTROL bit in the ring node, its held copy and the core's captured copy, each on a leaf of its own clock, and replaces the intake's kind terms and the CONTROL read-back, whose old gates drive nothing after it"
