@@ -262,7 +262,20 @@ mutant-proof-%:
 	scripts/mutant_proof $* $(MUTANT_PROOF_DIR)/$*
 
 # what every landing must pass
-ci: test eco1-test eco2-test xcheck check-floorplan paths early scan-flush check-route loop equiv
+# The checks on the RTL and the bench need no layout, so they run beside the flow on four threads of
+# their own, with their output in a log that is shown if they fail.
+CI_FUNCTION := test eco1-test eco2-test
+CI_LAYOUT := xcheck check-floorplan paths early scan-flush check-route loop equiv
+
+.PHONY: ci
+ci:
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) $(CI_FUNCTION) THREADS=4 > $(SIGNOFF_OUT)/ci_function.log 2>&1 & function=$$!; \
+		$(MAKE) $(CI_LAYOUT); layout=$$?; \
+		wait $$function; status=$$?; \
+		grep -h '^SIGNOFF' $(SIGNOFF_OUT)/ci_function.log; \
+		test $$status -eq 0 || { tail -30 $(SIGNOFF_OUT)/ci_function.log; echo "function checks failed"; exit 1; }; \
+		test $$layout -eq 0
 
 # The whole sign-off: the flow to GDS, the project's own checks, then sign-off's run. Its ASAP7 timing
 # needs about 36 GB at 90,000 cells, so it runs on four cores.
