@@ -2,6 +2,10 @@
 include = ["signoff/nwp.limits.toml", "signoff/nwp.common.toml"]
 design = "design.json"
 
+# The timing audit of the func mode at SS times each of the 1,007 input ports in turn on one thread.
+# On the routed base it had timed 836 of them when the default 60 minutes ran out.
+patience = 6
+
 # the routed stage that sign-off reads; the hold ECO takes its parasitics from the routing stage
 [vars]
 stage = "final"

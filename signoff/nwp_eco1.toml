@@ -3,6 +3,10 @@
 include = ["signoff/nwp.limits.toml", "signoff/nwp.common.toml"]
 design = "build/eco1/design.json"
 
+# The timing audit of the func mode at SS times each of the 1,007 input ports in turn on one thread.
+# On the routed base it had timed 836 of them when the default 60 minutes ran out.
+patience = 6
+
 [vars]
 stage = "final"
 
