@@ -277,8 +277,8 @@ ci:
 		test $$status -eq 0 || { tail -30 $(SIGNOFF_OUT)/ci_function.log; echo "function checks failed"; exit 1; }; \
 		test $$layout -eq 0
 
-# The whole sign-off: the flow to GDS, the project's own checks, then sign-off's run. Its ASAP7 timing
-# needs about 36 GB at 90,000 cells, so it runs on four cores.
+# The whole sign-off: the flow to GDS, the project's own checks, then sign-off's run. One run on four
+# cores took up to 24 GB here, and two side by side went past 44 GB, so they run one at a time.
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-base
