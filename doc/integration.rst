@@ -198,11 +198,11 @@ Three revisions of the block are built from one repository. The base is the froz
      - signed off (run R21)
    * - ECO 1
      - a local completion leaves the last free CQ entry to remote and error completions
-     - awaits the customer's approval of the revised error flow; not signed off, its stage misses setup on the poster loop (run R22)
+     - awaits the customer's approval of the revised error flow; signed off (run R26)
    * - ECO 1 and ECO 2
      - CONTROL bit 20 (HOLD_REMOTE) holds every new plain write for remote completion
-     - for the next stepping; not signed off, since it is built on the ECO 1 revision
+     - for the next stepping; signed off (run R25)
 
-``make eco1`` and ``make eco2`` build the revisions, and ``make eco2-handoff`` writes the views of the revision with both changes under ``build/eco2/handoff``. Until a revision is signed off, its views are for trial integration only.
+``make eco1`` and ``make eco2`` build the revisions, and ``make eco2-handoff`` writes the views of the revision with both changes under ``build/eco2/handoff``. The views of a revision that is not signed off are for trial integration only.
 
 The base design is signed off. The whole sign-off run R21 on the final design gave SIGNOFF PASS, with setup slack of +66.0 ps at SS and hold slack of +5.0 ps at FF in both modes, the SRAM paths being estimates. The final design is the routed one after a clock leaf split (one buffer) and a hold ECO that found nothing to repair. No item of the base is open.
