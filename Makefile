@@ -37,8 +37,8 @@ STAMP_FILES_handoff = flow/handoff.tcl constraints/nwp_shift.sdc $(FLOW_COMMON)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(STAMP_EXTRA_$*)'; cat $(STAMP_FILES_$*); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo '$(STAMP_EXTRA_$*)'; cat $(STAMP_FILES_$*); } | sha256sum > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -277,12 +277,24 @@ ci:
 		test $$status -eq 0 || { tail -30 $(SIGNOFF_OUT)/ci_function.log; echo "function checks failed"; exit 1; }; \
 		test $$layout -eq 0
 
-# The whole sign-off: the flow to GDS, the project's own checks, then sign-off's run. One run on four
-# cores took up to 24 GB here, and two side by side went past 44 GB, so they run one at a time.
-SIGNOFF_JOBS ?= 4
+# The whole sign-off: the flow to GDS, the project's own checks, then sign-off's run of each revision.
+# A whole run on eight jobs took up to 28 GB and about 100 minutes here, most of it the timing audit
+# on one thread after extraction. Two whole runs side by side went past 44 GB, so they run one at a
+# time, and the ECO builds and their checks (about 10 GB with a parasitics run) go beside the base's.
+SIGNOFF_JOBS ?= 8
+ECO_BUILDS := eco1 eco1-checks build/eco1/design.json eco2 eco2-checks build/eco2/design.json
 
 .PHONY: signoff signoff-base
-signoff: signoff-base signoff-eco1 signoff-eco2
+signoff:
+	$(MAKE) $(FLOW_DIR)/final.odb
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) $(ECO_BUILDS) THREADS=4 SIGNOFF_JOBS=4 > $(SIGNOFF_OUT)/eco_builds.log 2>&1 & builds=$$!; \
+		$(MAKE) signoff-base; base=$$?; \
+		wait $$builds; status=$$?; \
+		test $$status -eq 0 || { tail -30 $(SIGNOFF_OUT)/eco_builds.log; echo "ECO builds or checks failed"; exit 1; }; \
+		test $$base -eq 0
+	$(MAKE) signoff-eco1-run
+	$(MAKE) signoff-eco2-run
 
 signoff-base: handoff-base check-route scan-flush xcheck check-floorplan equiv skew
 	scripts/slvt_share $(FLOW_DIR)/final.def
@@ -351,7 +363,7 @@ equiv:
 # Each ECO revision is a copy of the frozen tree with the patches of eco/ applied in order. Its layout
 # is the previous revision's routed database, changed by the ECO stage: the new RTL is synthesized,
 # the patch computed against the routed netlist, and the edits placed and routed. Each stage times
-# with the parasitics that the previous revision's whole sign-off run extracted.
+# with sign-off's extraction of the previous revision's final design.
 ECO_TREE_FILES := design.json rtl tb
 ECO_PATCHES_eco1 := eco/eco1_bench.patch eco/eco1_rtl.patch
 ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) eco/eco2_bench.patch eco/eco2_rtl.patch
@@ -413,9 +425,9 @@ build/$(1)/patch.tcl: build/$(1)/start.v build/$(1)/synth/nwp.v $$(call revision
 	tail -5 build/$(1)/patch.txt
 
 # the ECO stage, from the start's routed database and sign-off's parasitics of it
-build/$(1)/final.odb: build/$(1)/patch.tcl $$(call revision_signoff,$$(ECO_START_$(1)))/parasitics/SS.spef $$(call stamp,$(1)_stage)
+build/$(1)/final.odb: build/$(1)/patch.tcl $$(call revision_dir,$$(ECO_START_$(1)))/final_signoff/parasitics/SS.spef $$(call stamp,$(1)_stage)
 	ECO_NAME=$(1) ECO_DIR=build/$(1) ECO_START_DB=$$(call revision_dir,$$(ECO_START_$(1)))/final.odb \
-		ECO_START_SIGNOFF=$$(call revision_signoff,$$(ECO_START_$(1))) ECO_PATCH=build/$(1)/patch.tcl \
+		ECO_START_SIGNOFF=$$(call revision_dir,$$(ECO_START_$(1)))/final_signoff ECO_PATCH=build/$(1)/patch.tcl \
 		$$(call layout,flow/eco_change.tcl,build/$(1)/eco.log)
 
 build/$(1)/nwp.gds: build/$(1)/final.odb scripts/stream_gds.py
@@ -424,7 +436,7 @@ build/$(1)/nwp.gds: build/$(1)/final.odb scripts/stream_gds.py
 		-r scripts/stream_gds.py > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 	tail -1 build/$(1)/gds.log
 
-.PHONY: $(1) $(1)-test $(1)-checks $(1)-handoff signoff-$(1)
+.PHONY: $(1) $(1)-test $(1)-checks $(1)-handoff signoff-$(1) signoff-$(1)-run
 $(1): build/$(1)/nwp.gds
 
 # hand-off views of the revision, as for the base, in build/$(1)/handoff
@@ -449,7 +461,9 @@ $(1)-checks: build/$(1)/final.odb build/$(1)/synth/nwp.v
 	$$(MAKE) scan-flush FLUSH_DB=build/$(1)/final.odb FLUSH_DIR=build/$(1)/flush
 	$$(MAKE) xcheck XCHECK_DIR=build/$(1)/xcheck XCHECK_RTL="$$(addprefix build/$(1)/tree/,$$(shell python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/tree/design.json"))["files"]))')) $$(wildcard rtl/models/*.sv)"
 
-signoff-$(1): $(1) $(1)-checks
+signoff-$(1): $(1)-checks signoff-$(1)-run
+
+signoff-$(1)-run: $(1) build/$(1)/design.json
 	scripts/slvt_share build/$(1)/final.def
 	signoff run signoff/nwp_$(1).toml -j $$(SIGNOFF_JOBS) --out $$(call revision_signoff,$(1))
 endef
@@ -457,9 +471,10 @@ endef
 $(eval $(call eco_revision,eco1))
 $(eval $(call eco_revision,eco2))
 
-# sign-off's parasitics of a revision, where no whole run has left them
-$(SIGNOFF_OUT)/nwp/parasitics/SS.spef: $(FLOW_DIR)/final.odb
-	$(call signoff_parasitics,signoff/nwp.toml,final,$(SIGNOFF_OUT)/nwp)
+# sign-off's extraction of a revision's final design, which the next ECO stage times with; a run of
+# its own, so that the ECO stages need not wait for the whole run of their start
+$(FLOW_DIR)/final_signoff/parasitics/SS.spef: $(FLOW_DIR)/final.odb
+	$(call signoff_parasitics,signoff/nwp.toml,final,$(FLOW_DIR)/final_signoff)
 
-$(SIGNOFF_OUT)/nwp_eco1/parasitics/SS.spef: build/eco1/final.odb
-	$(call signoff_parasitics,signoff/nwp_eco1.toml,final,$(SIGNOFF_OUT)/nwp_eco1)
+build/eco1/final_signoff/parasitics/SS.spef: build/eco1/final.odb build/eco1/design.json
+	$(call signoff_parasitics,signoff/nwp_eco1.toml,final,build/eco1/final_signoff)
