@@ -280,7 +280,7 @@ ci:
 # The whole sign-off: the flow to GDS, the project's own checks, then sign-off's run of each revision.
 # A whole run on eight jobs took up to 28 GB and about 100 minutes here, most of it the timing audit
 # on one thread after extraction. Two whole runs side by side went past 44 GB, so they run one at a
-# time, and the ECO builds and their checks (about 10 GB with a parasitics run) go beside the base's.
+# time, and the ECO builds and their checks go beside the base's (38 GB together with a whole run).
 SIGNOFF_JOBS ?= 8
 ECO_BUILDS := eco1 eco1-checks build/eco1/design.json eco2 eco2-checks build/eco2/design.json
 
