@@ -1,8 +1,7 @@
 R27: a second release run, stopped at the base, and the ECO builds moved beside the base's sign-off
 ===================================================================================================
 
-R27 was the second release run. A fresh clone of commit 7ceaea3, next to the project's lock folder
-so that the lock check compared it, ran ``make signoff THREADS=8``. The flow and the project's own
+R27 was the second release run. A fresh clone of commit 7ceaea3 ran ``make signoff THREADS=8``. The flow and the project's own
 checks took 28 minutes, and the base's whole sign-off started at 17:16. A script meant to restart
 the ECO steps with more sign-off jobs once the base's verdict appeared matched the verdict line of
 the flow's own parasitics run (``SIGNOFF PARTIAL nwp``) instead, and stopped make after 2 h 15 min.
@@ -31,6 +30,13 @@ on one thread. It is the longest path of a whole run, and more jobs do not short
 Both ECO revisions were then built in the clone with the make targets of commit 7ceaea3. Their
 final DEFs equal the ones that R26 and R25 signed off, byte for byte (sha256 33f6e2a5... for ECO 1
 and 34d908b2... for both ECOs), as the base's equals R21's (461b1bd7...).
+
+ECO 1's whole sign-off then ran on the clone's build with eight jobs (``signoff run
+signoff/nwp_eco1.toml -j 8``) and ended ``SIGNOFF PASS nwp_eco1: 30 passed`` after 77 min, with
+R26's figures (setup +19.4 ps at SS in ``func``, hold +5.0 ps at FF, 35 cells added and none
+moved, 2.32% IR drop, 164.8 mW, mutants 93.3% and 85%). Used memory peaked at 40.5 GB while a
+CI run from a fresh clone and the ECO builds below ran beside it. ECO 2's whole run was not made
+on the clone, for lack of time in the session.
 
 A fault of the release target
 -----------------------------
@@ -69,11 +75,12 @@ Checked, and not checked
 
 The background part of the new target was run alone in the working tree (``make eco1 eco1-checks
 build/eco1/design.json eco2 eco2-checks build/eco2/design.json THREADS=4 SIGNOFF_JOBS=4``, 41 min,
-beside the ECO 1 run below). Both ECO stages read the new parasitics runs and still gave the
+beside the ECO 1 run above). Both ECO stages read the new parasitics runs and still gave the
 signed-off DEFs byte for byte (33f6e2a5... and 34d908b2...). Both final netlists were proved
 equal to their patched RTL (``Verdict: EQUIVALENT (exit 0)``), and the scan flush (17 chains) and
 the four-state check passed on both. Used memory peaked at 37.7 GB with ECO 1's whole run on eight
-jobs beside it.
+jobs beside it. CI (``.ci/run``) passed on a fresh clone of commit 9db47d9 in 27 min, with the
+new stamp rule.
 
 The whole target was not run from a fresh clone after the change, nor the base's whole run
 together with the ECO builds. That is the release run still to be made, and ``signoff/pending``

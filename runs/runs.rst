@@ -274,14 +274,14 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 22 base checks passed, none failed, at 2 h 15 min
    * - R27b
-     - base's whole sign-off on eight jobs on R27's build; ECO revisions built in the clone
+     - whole sign-off of the base and of ECO 1 on eight jobs on R27's build; ECO revisions built in the clone
      - sign-off
      - +66.0
      - 0
      - +5.0
      - 0
      - 0
-     - SIGNOFF PASS in 95 min; all three DEFs equal the signed-off ones
+     - SIGNOFF PASS in 95 min (base) and 77 min (ECO 1); all three DEFs equal the signed-off ones
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
 (R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
