@@ -278,10 +278,13 @@ ci:
 		test $$layout -eq 0
 
 # The whole sign-off: the flow to GDS, the project's own checks, then sign-off's run of each revision.
-# A whole run on eight jobs took up to 28 GB and about 100 minutes here, most of it the timing audit
-# on one thread after extraction. Two whole runs side by side went past 44 GB, so they run one at a
-# time, and the ECO builds and their checks go beside the base's (38 GB together with a whole run).
+# A whole run on eight jobs took up to 28 GB and 47 to 95 minutes, most of it the timing audit on one
+# thread after extraction. Two whole runs side by side went past 44 GB, so they run one at a time,
+# and the ECO builds and their checks go beside the base's (34 to 38 GB together with a whole run).
+# The whole runs apply the release bars, under which an item open in signoff/pending fails; give
+# SIGNOFF_BARS= to see open items reported instead.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_BARS ?= --release
 ECO_BUILDS := eco1 eco1-checks build/eco1/design.json eco2 eco2-checks build/eco2/design.json
 
 .PHONY: signoff signoff-base
@@ -298,7 +301,7 @@ signoff:
 
 signoff-base: handoff-base check-route scan-flush xcheck check-floorplan equiv skew
 	scripts/slvt_share $(FLOW_DIR)/final.def
-	signoff run signoff/nwp.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nwp
+	signoff run signoff/nwp.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/nwp
 
 # small picture of the routed layout for the README
 picture: $(FLOW_DIR)/final.odb scripts/layout_picture.tcl
@@ -465,7 +468,7 @@ signoff-$(1): $(1)-checks signoff-$(1)-run
 
 signoff-$(1)-run: $(1) build/$(1)/design.json
 	scripts/slvt_share build/$(1)/final.def
-	signoff run signoff/nwp_$(1).toml -j $$(SIGNOFF_JOBS) --out $$(call revision_signoff,$(1))
+	signoff run signoff/nwp_$(1).toml $$(SIGNOFF_BARS) -j $$(SIGNOFF_JOBS) --out $$(call revision_signoff,$(1))
 endef
 
 $(eval $(call eco_revision,eco1))
