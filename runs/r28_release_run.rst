@@ -92,7 +92,7 @@ The whole runs of R28 used sign-off's ordinary bars, not ``--release``. The comm
 release bars, under which an open item fails, and ``signoff/pending`` still held the row
 ``release_run`` while R28 ran. That row is removed now that R28 has passed, and ``make signoff``
 applies the release bars to its whole runs from the commit after b18d17d on. The run with those
-bars is still to be made. R28 also did not write its figures to ``runs/signoff.csv`` (no
+bars is R29 (``r29_release_run.rst``), which passed. R28 also did not write its figures to ``runs/signoff.csv`` (no
 ``--record``), so the last rows there stay those of R21, R25 and R26.
 
 The listed weaknesses stand as before: the SRAM figures are estimates from typical-only views, the

@@ -291,9 +291,18 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 0
      - SIGNOFF PASS for the base, ECO 1 and both ECOs in 2 h 39 min; DEFs equal the signed-off ones
+   * - R29
+     - release run at sign-off's release bars from a fresh clone of e058fa4 (tagged v1.0), ``make signoff``
+     - sign-off
+     - +66.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - SIGNOFF PASS for the base, ECO 1 and both ECOs in 2 h 44 min, each a release run
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
 (R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
 ``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), ``r17_grid_straps.rst`` (R17),
-``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), ``r21_outline_and_findings.rst`` (R21), ``r22_eco1_first_stage.rst`` (R22), ``r23_eco_closure.rst`` (R23a, R23b), ``r24_release_attempt.rst`` (R24), ``r25_eco_signoff.rst`` (R25, R26), ``r27_release_attempt.rst`` (R27, R27b), ``r28_release_run.rst`` (R28), ``mutant_survivors.rst`` for the mutants that survived the bench, and
+``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), ``r21_outline_and_findings.rst`` (R21), ``r22_eco1_first_stage.rst`` (R22), ``r23_eco_closure.rst`` (R23a, R23b), ``r24_release_attempt.rst`` (R24), ``r25_eco_signoff.rst`` (R25, R26), ``r27_release_attempt.rst`` (R27, R27b), ``r28_release_run.rst`` (R28), ``r29_release_run.rst`` (R29), ``mutant_survivors.rst`` for the mutants that survived the bench, and
 ``checks_seen_failing.rst`` for the project's own checks.
