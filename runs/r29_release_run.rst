@@ -41,6 +41,11 @@ the base and +19.4 ps for both ECO revisions, hold +5.0 ps at FF, 35 and 165 ECO
 frozen change, 164.8 mW and 2.32% IR drop. Used memory peaked at 37.4 GB, while the base's run and
 the ECO builds went together.
 
+The release target builds the base's hand-off views on the way (``build/flow/handoff``). The views
+of the revision with both ECOs are not part of it, so ``make eco2-handoff`` was run afterwards in
+the same clone: it wrote the GDS, LEF, netlist, SDC of both modes and Liberty and SPEF at SS and FF
+in 36 s, and the abstract check passed (65 supply shapes on M9 open from above).
+
 More DRC windows
 ----------------
 
