@@ -76,8 +76,8 @@ The two clocks are asynchronous to each other in both modes, and the chip needs 
 
 The resets ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. Each may be asserted asynchronously and must be held for at least four cycles of its own clock, with that clock running. The release passes a two-flop synchronizer in each domain, and the chip needs no timing relation between a reset and its clock at the pin. The constraints bound the wire from each reset pin to its synchronizers to 952 ps. The chip must keep these rules:
 
-- At power-on the chip asserts both resets together. Only then do the configuration registers, the fence bits and the reset epoch return to their reset values.
-- After a core reset alone, the host front end restarts on a command boundary. It offers no write data of a command whose submission was offered before the reset, and it rings the SQ tail doorbells again for the entries it still wants processed, counting from head and tail 0. The host readies stay low until the core has loaded its configuration from the ring node (bit 16 of STATUS), which takes up to about 100 ns.
+- At power-on the chip asserts both resets together for at least four ``ring_clk`` cycles. Only then do the configuration registers, the fence bits, NS_REFUSED, the reset epoch, the count of unanswered capsules and the DROP counters return to their reset values.
+- After a core reset alone, the host front end restarts on a command boundary. It offers no write data of a command whose submission was offered before the reset, and it rings the SQ tail doorbells again for the entries it still wants processed, counting from head and tail 0. The host readies stay low until the core has loaded its configuration from the ring node (bit 16 of STATUS), which it does within 100 ns of the end of the reset.
 - After a core reset alone, the transport engine keeps answering the capsules sent before it, and the block drops and counts those answers. The first beat offered after the reset may be an abort beat (``tlast`` = 1, ``tuser`` = 10b) for a capsule that the reset cut, which the engine discards and answers once.
 - A ring reset alone loses the frames inside the ring node and holds ``ring_out_valid`` low, and the register values are kept.
 

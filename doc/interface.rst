@@ -50,7 +50,15 @@ FUA                         414          force unit access
 
 Other fields are ignored. The LBA size is 512 bytes. A command carries (NLB + 1) x 16 data beats on the write data port.
 
-The front end offers a submission only after it has rung that queue's SQ tail doorbell for it. Accepted entries enter a four-entry queue inside the block and are taken from it in order. The entry at its head waits while its SQ is empty by the block's own count (SQ head equals SQ tail), while its queue already holds its slot limit of commands (see CONTROL), and while no command slot is free. ``host_sq_tready`` falls when the four-entry queue is full, so an accepted handshake says only that the entry is inside the block. The head entry also waits while its error completion cannot be queued, because the poster's queue of error completions is full behind a full CQ. The head entry's wait also covers the race between a doorbell and its submission on the two ports. When an entry of a queue number below ``NUM_QP`` leaves the queue it advances that queue's SQ head by one, and it is handled by the first rule below that applies.
+The front end offers a submission only after it has rung that queue's SQ tail doorbell for it. Accepted entries enter a four-entry queue inside the block and are taken from it in order. ``host_sq_tready`` falls when the four-entry queue is full, so an accepted handshake says only that the entry is inside the block. The entry at the head waits:
+
+- while its SQ is empty by the block's own count (SQ head equals SQ tail), which also covers the race between a doorbell and its submission on the two ports,
+- while its queue already holds its slot limit of commands (see CONTROL),
+- while no command slot is free,
+- while ten entries taken before it, dropped and rejected ones included, have not yet received the last beat of their data,
+- while its error completion cannot be queued, because the poster's queue of error completions is full behind a full CQ.
+
+With the first command's data held back, for example, the block accepts 14 entries and takes 10. When an entry of a queue number below ``NUM_QP`` leaves the queue it advances that queue's SQ head by one, and it is handled by the first rule below that applies.
 
 ======= ========================================= ============================= ==========
 Order   Condition                                  Outcome                       Status
@@ -71,7 +79,7 @@ Order   Condition                                  Outcome                      
 7       otherwise                                  takes a command slot
 ======= ========================================= ============================= ==========
 
-The status column is the 15-bit status field of the completion (bits 31:17 of dword 3), written as (DNR << 14) | (SCT << 8) | SC. The queue-number rule drops the entry without a completion because no completion queue exists for it, and it does not touch any queue state.
+The status column is the 15-bit status field of the completion (bits 31:17 of dword 3), written as (DNR << 14) | (SCT << 8) | SC. An error completion is queued when its entry leaves the four-entry queue, before its data is drained. The queue-number rule drops the entry without a completion because no completion queue exists for it, and it does not touch any queue state.
 
 Fused pairs. The two halves of a fused compare-and-write pair must arrive on consecutive accepted beats of one queue: a compare with FUSE = 01b, then a write with FUSE = 10b. The block holds a first half until the next beat arrives. If that beat is its partner (same queue, FUSE = 10b, opcode 01h) both take slots. Otherwise the first half completes with status 000Ah (command aborted due to missing fused command) and its data is drained, and the new beat is then handled by the table above. A first half that fails rules 4 to 6 completes with its own status at once, and its partner then meets rule 3. A first half that passes them but whose partner fails them completes with 000Ah, and the partner with its own status. The write half of a pair is not held to the slot limit, so that a pair can pass with SLOT_LIMIT = 1. If two table entries hold the same NSID, the lower entry is used. Both halves of a pair are checked against the namespace and length rules separately. The front end must offer the entry after a first half without waiting for anything of the block: the first half's data is not taken until that entry has arrived, so a first half left alone holds up all later write data.
 
@@ -121,7 +129,7 @@ A lane's ``tuser`` holds the queue number in bits 6:0 and the CQ slot (the entry
 
 Each queue's CQ has the size set in CONTROL. A completion is posted only when its CQ has a free entry, that is when CQ tail + 1 differs from CQ head modulo the size, so that the CQ never overflows. The revisions with ECO 1 keep one more entry free against local completions (see Late changes). The phase tag is 1 on the first pass through a CQ and flips each time the tail wraps to 0. When two completions of one queue go out in one beat, lane 0 takes the tail and lane 1 the entry after it, and both must be free. Remote and error completions then take lane 0. The SQ head reported is the value at the time of posting.
 
-Completions of one command source are posted in the order in which they were requested. Between sources, and between queues, the order is free. A completion that finds its CQ full waits, and so do the later completions of its source. The front end must keep updating each CQ head, or completions of that queue stop.
+Completions of one command source are posted in the order in which they were requested. Between sources, and between queues, the order is free. A completion that finds its CQ full waits, and so do the later completions of its source. The front end must keep updating each CQ head, or the local completions of every queue stop.
 
 Doorbells
 ~~~~~~~~~
@@ -163,11 +171,11 @@ Bits        Field
 15:12       zero
 =========== ================================================================
 
-The two capsules of a fused pair are sent back to back, compare first. A resend does not wait on the overlap guard, because its regions are still busy on its own account. Capsules follow the order in which their commands' data completed, except that a resend goes ahead of capsules not yet started and that the overlap guard below may hold the head of the queue.
+Commands are forwarded in the order in which their data completed. The fabric unit takes a unit (a command, or both halves of a pair) from the head of the forwarding order while up to two units are ahead of it at the port. The fence and the overlap guard are checked when a unit is taken, and a resend goes ahead of every unit not yet taken. A resend does not wait on the overlap guard, because its regions are still busy on its own account. The two capsules of a fused pair are sent back to back, compare first.
 
 Overlap guard. The LBA space of each namespace is divided into regions of 8 LBAs (4 KB), and regions are taken modulo 64. A capsule is held while any region that its LBA range touches is busy in its namespace. The regions of a capsule (of a pair, the write's range) become busy when its first header beat is accepted, and stay busy through its resends until its final response. A fence does not clear them, because a capsule of the fenced namespace can still be outstanding at the target. Aliasing modulo 64 can only delay a capsule. Sequential 4 KB writes never wait on each other.
 
-A command whose namespace is fenced when it reaches the head of the forwarding order is not forwarded. A plain write is then released (the host has already seen success, and the fence reports the loss), and an FUA write or a fused pair completes with 4082h.
+A unit taken before its namespace was fenced is sent. A command whose namespace is fenced when its unit is taken is not forwarded. A plain write is then released (the host has already seen success, and the fence reports the loss), and an FUA write or a fused pair completes with 4082h.
 
 Abort beat. A core reset can cut a capsule after its first beat. The first beat that the block offers after such a reset is then a single abort beat: ``tlast`` = 1, ``tuser`` = 10b, data zero. The transport engine discards the cut capsule and answers it once, as for any capsule.
 
@@ -182,7 +190,7 @@ fab_rx_tready       out       the block accepts it
 fab_rx_tdata[127:0] in        16-byte NVMe completion entry from the target
 =================== ========= ==================================================
 
-The transport engine returns exactly one response for every capsule whose first beat it accepted, in any order. The block reads the CID (bits 111:96) as the capsule tag and the status field (bits 127:113). ``fab_rx_tready`` is high except in reset and while the block's queue of remote completions is full, which happens only while host completion queues stay full.
+The transport engine returns exactly one response for every capsule whose first beat it accepted, in any order. It answers a capsule only after its last beat, or its abort beat, has been accepted. The block reads the CID (bits 111:96) as the capsule tag and the status field (bits 127:113). ``fab_rx_tready`` is high except in reset and while the block's queue of remote completions is full, which happens only while host completion queues stay full.
 
 A response is dropped and counted in DROP_RSP when its epoch differs from the current one, its slot is not waiting for a response, or its send count differs from the slot's. Otherwise the status decides:
 
@@ -207,10 +215,13 @@ FUA write    success: completes with 0000h. Path error: resent while resends rem
 fused pair   waits for both responses. Both path errors: the pair is resent while resends
              remain, else the namespace is fenced and both complete with their statuses.
              Otherwise each half completes with its own status (for example compare failure
-             0285h), with no resend and no fence.
+             0285h), with no resend and no fence. The two completions may come in
+             either order.
 ============ =================================================================================
 
-The resend limit is RETRY_LIMIT in CONTROL. A path error is resent only while resends remain and the namespace is not fenced. Otherwise it is handled as after the last resend. A resend reads the data again from the staging buffer. A transport engine that cannot tell whether the target ran a command must report a status with DNR set, so that a fused pair is never run twice.
+The resend limit is RETRY_LIMIT in CONTROL. A path error is resent only while resends remain and the namespace is not fenced. Otherwise it is handled as after the last resend. A resend whose namespace is fenced when it is taken is dropped there like a new command. A resend reads the data again from the staging buffer. A transport engine that cannot tell whether the target ran a command must report a status with DNR set, so that a fused pair is never run twice.
+
+A fence set by a response is seen by every check made 16 or more cycles after the response's handshake. The intake checks when an entry leaves its four-entry queue, the last-beat check reads the fence bit within 4 cycles of the last beat's handshake, the fabric unit checks when it takes a unit, and a resend is decided within 10 cycles of its response.
 
 Reset epoch. The epoch advances by one at every core reset and is cleared only by a power-on reset (both resets asserted together). The block counts capsules whose first beat was accepted and whose response has not arrived, across core resets. After a core reset it forwards nothing new until that count is zero, so that a capsule sent before the reset can never overtake a later write to the same LBAs.
 
@@ -234,6 +245,7 @@ Bits        Field
 =========== ================================================================
 31:0        data
 47:32       register address
+52:48       reserved, passed unchanged
 53          error: the addressed node has no such register
 54          done: the addressed node has served the frame
 55          write (1) or read (0)
@@ -266,11 +278,11 @@ Address Name           Access Reset     Description
                                         0 is an unused entry
 ======= ============== ====== ========= ==============================================
 
-QSIZE_LOG2 sets the size of every SQ and CQ to 2^QSIZE_LOG2 entries, from 4 to 256. Values below 2 are taken as 2 and above 8 as 8. RETRY_LIMIT is the number of resends allowed (0 to 7). SLOT_LIMIT is the most command slots one queue may hold, from 1 to 127. 0 is taken as 1. The reset value of CONTROL gives 256-entry queues, 3 resends and 56 slots a queue. The counters are 16 bits wide and stop at FFFFh.
+QSIZE_LOG2 sets the size of every SQ and CQ to 2^QSIZE_LOG2 entries, from 4 to 256. Values below 2 are taken as 2 and above 8 as 8. RETRY_LIMIT is the number of resends allowed (0 to 7). SLOT_LIMIT is the most command slots one queue may hold, from 1 to 127. 0 is taken as 1. Reads of CONTROL return the value written, before the clamps. The reset value of CONTROL gives 256-entry queues, 3 resends and 56 slots a queue. Change QSIZE_LOG2 only while the block holds no commands, and then reset the core, so that every queue starts from head and tail 0 at the new size. The counters are 16 bits wide and stop at FFFFh.
 
-Reads return the core's values, copied into the ring node by a snapshot that runs continuously, so a read never waits for the core and may be up to about 100 ns old. Writes to CONTROL, FENCE and NSID reach the core by a handshake within about 100 ns. Writes from the ring and events in the core are therefore ordered only through that delay: for example a FENCE write that meets a new fence of the same namespace may clear it or not, and a read of NSID n just after a write may still return the old entry.
+Reads return the core's values, copied into the ring node by a snapshot that runs continuously, so a read never waits for the core and returns a value at most 100 ns old. Writes to CONTROL, FENCE and NSID reach the core by a handshake within 100 ns. Writes from the ring and events in the core are therefore ordered only through that delay: for example a FENCE write that meets a new fence of the same namespace may clear it or not, and a read of NSID n just after a write may still return the old entry.
 
-A namespace table entry can be rewritten only while it is unused (0), or while its namespace is fenced and no command slot holds it. The core refuses any other change of a valid entry, keeps the old one, and sets bit n of NS_REFUSED. An accepted write of entry n clears that bit.
+A namespace table entry can be rewritten only while it is unused (0), or while its namespace is fenced and no command slot holds it. The core refuses any other change of a valid entry, keeps the old one, and sets bit n of NS_REFUSED. A write of an entry's own value is accepted. An accepted write of entry n clears that bit. A rewritten entry keeps its fence bit until a FENCE write clears it.
 
 Resets
 ------
@@ -279,17 +291,20 @@ Resets
 Event                           Effect
 =============================== ================================================================
 both resets together (power-on) every register and state returns to its reset value
-core reset alone                every command in flight is abandoned without a completion, the
-                                queue state (heads, tails, phases, counts) returns to its reset
-                                value, the epoch advances, fence bits and the count of unanswered
-                                capsules are kept, and after the reset the core loads its whole
-                                configuration from the ring node again
+core reset alone                every command in flight is abandoned without a completion.
+                                Plain writes that have completed to the host but are not yet
+                                acknowledged by the target are lost too, and no fence reports
+                                them. The queue state (heads, tails, phases, counts) returns to
+                                its reset value and the epoch advances. Fence bits, NS_REFUSED,
+                                the DROP counters and the count of unanswered capsules are kept.
+                                After the reset the core loads its whole configuration from the
+                                ring node again.
 ring reset alone                frames in the ring node are lost and ``ring_out_valid`` is low,
                                 register values are kept, and the ring node sends its whole
                                 configuration to the core again when the reset ends
 =============================== ================================================================
 
-No port accepts a transfer while the logic behind it is in reset. Every ready and every output valid of a domain falls in the first cycle in which that domain's reset is asserted, and stays low while it is. After a core reset the host readies (``host_sq_tready``, ``host_wd_tready``, ``host_db_tready``) stay low until the core has loaded its configuration (bit 16 of STATUS), which takes up to about 100 ns. ``fab_rx_tready`` rises in the first cycle after the core reset ends, and ``fab_tx_tvalid`` may rise then too, for an abort beat.
+A power-on reset holds both resets asserted together for at least four ``ring_clk`` cycles. No port accepts a transfer while the logic behind it is in reset. Every ready and every output valid of a domain falls in the first cycle in which that domain's reset is asserted, and stays low while it is. After a core reset the host readies (``host_sq_tready``, ``host_wd_tready``, ``host_db_tready``) stay low until the core has loaded its configuration (bit 16 of STATUS), which it does within 100 ns of the end of the reset. ``fab_rx_tready`` rises in the first cycle after the core reset ends, and ``fab_tx_tvalid`` may rise then too, for an abort beat.
 
 After a core reset the front end must start again on a command boundary: it offers no write data of a command whose submission was offered before the reset, and it sends doorbells again for the SQ entries that it still wants processed, starting from head and tail 0. The transport engine keeps answering capsules sent before the reset, and those answers are dropped and counted.
 
@@ -312,15 +327,15 @@ Two late changes are specified for later revisions of the block, and the base de
 ECO 1: credit for local completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the revisions with ECO 1 the last free entry of every CQ is kept for remote and error completions, so that these never wait behind local ones. A local completion is the one posted at the last data beat of a plain write, whatever its status (a length mismatch or a fence met at the last beat included). A remote completion is posted on a target response, and an error completion for a rejected submission. With F = (CQ head - CQ tail - 1) modulo the size, the number of free entries, a completion is posted only when:
+In the revisions with ECO 1 the last free entry of every CQ is kept for remote and error completions, so that in their own CQ these never wait behind local ones. A local completion is one posted at a command's last data beat, of any kind and status. A remote completion is posted on a target response, and an error completion for a rejected submission. With F = (CQ head - CQ tail - 1) modulo the size, the number of free entries, a completion is posted only when:
 
 ====== ========================================== =========== ==============
 Lane   Completion                                 Base design ECO 1 revision
 ====== ========================================== =========== ==============
 0 or 1 remote or error                            F >= 1      F >= 1
 0 or 1 local                                      F >= 1      F >= 2
-1      local, with lane 0 holding a remote or     F >= 2      F >= 3
-       error completion of the same queue
+1      local, with lane 0 holding any             F >= 2      F >= 3
+       completion of the same queue
 ====== ========================================== =========== ==============
 
 When both lanes carry one queue, lane 1 counts lane 0's entry as taken, so the last row asks that CQ tail + 1, tail + 2 and tail + 3 all differ from CQ head modulo the size. A remote or error completion still takes lane 0 in that case (the design review's case DR-5). Lanes on different queues each apply the rule of their own queue. Entries taken, phases, ordering and latencies are as in the base design.
@@ -329,12 +344,14 @@ For example, a 16-entry CQ with head 5 and tail 3 has F = 1. A remote completion
 
 A local completion that finds too few free entries stays queued in the poster with the local completions behind it, and the lanes may turn to other sources in the next beat, as for a full CQ in the base design. The rule above for ``host_wd_tready``, which falls while the queue of local completions is full behind a full CQ, then also covers a local completion waiting for its second free entry. A CQ that the host does not release takes at most size - 2 local completions (6 in an 8-entry CQ), and its last entry only by a remote or error completion.
 
+A held CQ still reaches other queues. Its waiting local completion stops the local completions of every queue behind it, then ``host_wd_tready``, and then the intake, which waits for the data of the entries it has taken. Error completions of rejected entries of other queues then wait until the host releases that CQ. For example, with QSIZE_LOG2 = 2 and queue 0's CQ not released, take three writes on queue 0, three on each of queues 1 to 12, and then an entry with an unknown opcode on queue 13. Its error completion comes only after the host releases queue 0's CQ.
+
 ECO 2: HOLD_REMOTE
 ~~~~~~~~~~~~~~~~~~
 
 The revision with ECO 2 defines CONTROL bit 20, which the base design leaves reserved, as HOLD_REMOTE (read-write, reset value 0). While the core's copy of the bit is set, every plain write that the intake takes from its four-entry submission queue is held for remote completion as an FUA write is. Its data is buffered and forwarded as usual, and it completes only on the target's response with that response's status, after resends and fence as in the FUA row of the response table. A final status therefore completes it without a fence, and a held write whose namespace is fenced before it is forwarded completes with 4082h. The capsule is the same as without the bit, and its FUA bit stays as the host set it. FUA writes, fused pairs and rejected submissions are not affected.
 
-A write keeps the class that it was given when the intake took it. A plain write taken before the bit was set completes locally even if its last data beat comes later, and one taken while the bit was set stays held after the bit is cleared. A CONTROL write reaches the core within about 100 ns, so a plain write taken in that time may be of either class. Reads of CONTROL return the bit like the other fields.
+A write keeps the class that it was given when the intake took it. A plain write taken before the bit was set completes locally even if its last data beat comes later, and one taken while the bit was set stays held after the bit is cleared. A CONTROL write reaches the core within 100 ns, so a plain write taken in that time may be of either class. Reads of CONTROL return the bit like the other fields.
 
 The bit is part of the configuration and follows its reset rule:
 

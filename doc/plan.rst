@@ -79,7 +79,7 @@ Clock             Period         Notes
 both, ``shift``   10 ns          scan shift mode, both clocks at 100 MHz
 ================= ============== ====================================================
 
-Each reset is asynchronous at its pin and passes through a two-flop synchronizer in its own domain (``nwp_reset_sync``). Every other flop resets synchronously, so that every functional flop can become a scan flop. Each reset is also synchronized into the other domain, and state of the power-on class (configuration registers, fence bits, the reset epoch, the count of unanswered capsules, the DROP counters) resets only while both resets are asserted. Every ready and output valid is gated by its domain's synchronized reset, whose assertion is asynchronous, so the ports close in the first cycle of reset.
+Each reset is asynchronous at its pin and passes through a two-flop synchronizer in its own domain (``nwp_reset_sync``). Every other flop resets synchronously, so that every functional flop can become a scan flop. Each reset is also synchronized into the other domain, and state of the power-on class (configuration registers, fence bits, NS_REFUSED, the reset epoch, the count of unanswered capsules, the DROP counters) resets only while both resets are asserted. Every ready and output valid is gated by its domain's synchronized reset, whose assertion is asynchronous, so the ports close in the first cycle of reset.
 
 Configuration crosses from the ring to the core by a four-phase request and acknowledge through ``nwp_sync``. The ring node loads a transfer copy of the whole configuration at the start of each handshake and the core captures it on a rising request only, so the captured word is always stable. Core status reaches the ring node as a snapshot taken by the same kind of handshake, running continuously, so a ring read never waits for the core. A handshake round trip is about two ring cycles plus two core cycles each way, under 100 ns.
 
