@@ -90,7 +90,7 @@ diff -ruN a/tb/nwp_host_model.sv b/tb/nwp_host_model.sv
 diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
 --- a/tb/nwp_tb.sv
 +++ b/tb/nwp_tb.sv
-@@ -1445,16 +1445,16 @@
+@@ -1728,16 +1728,16 @@
      check_storage();
      list.delete();
  
@@ -111,7 +111,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
                       u_host.cq_posted[30]));
      u_host.release_cq(30);
      wait_idle();
-@@ -1469,7 +1469,7 @@
+@@ -1752,7 +1752,7 @@
        submit(command);
      end
      start = cycle;
@@ -120,7 +120,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
        @(posedge clk);
      wait_cycles(3000);
      begin
-@@ -1479,8 +1479,8 @@
+@@ -1762,8 +1762,8 @@
          taken += list[k].accepted;
        note($sformatf("queue 29 held full: %0d of 150 submissions taken, %0d completions posted", taken,
                       u_host.cq_posted[29]));
@@ -131,7 +131,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
                         u_host.cq_posted[29]));
      end
      u_host.release_cq(29);
-@@ -1493,8 +1493,13 @@
+@@ -1776,8 +1776,13 @@
      // sources, so that no other queue gets a completion and the remote and error completions of
      // other queues back up behind them.
      u_host.cq_hold[16] = 1'b1;
@@ -146,7 +146,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
      start = cycle;
      while (u_host.cq_posted[16] < 7 && cycle - start < 20000 && errors == 0)
        @(posedge clk);
-@@ -1598,11 +1603,12 @@
+@@ -1881,11 +1886,12 @@
      remote_latency = fua.cq_valid_cycle - fua.response_cycle;
      delta = local_latency - remote_latency;
  
@@ -161,7 +161,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
        fill = 7 - free_entries;
        u_host.cq_hold[18] = 1'b1;
        base = u_host.cq_posted[18];
-@@ -1623,7 +1629,7 @@
+@@ -1906,7 +1912,7 @@
        plain.last_cycle = start;
        fua.response_at = start + delta + (k / 2) - 2;
        fua.response_held = 1'b0;
@@ -170,7 +170,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
          wait_done(plain);
          wait_done(fua);
        end else begin
-@@ -1961,6 +1967,237 @@
+@@ -2320,6 +2326,237 @@
      ring_read(REG_ID, value);
    endtask
  
@@ -208,7 +208,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
 +  endfunction
 +
 +  function automatic logic [14:0] credit_status(int kind);
-+    return kind == KIND_ERROR ? ST_INVALID_FIELD : ST_SUCCESS;
++    return kind == KIND_ERROR ? ST_INVALID_OPCODE : ST_SUCCESS;
 +  endfunction
 +
 +  // Everything of the commands goes out up to the event that requests each completion. FUA data
@@ -408,7 +408,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
    // random mix of every command kind and answer, with back-pressure everywhere
    task automatic test_random();
      nwp_command list [$];
-@@ -2268,6 +2505,7 @@
+@@ -2627,6 +2864,7 @@
        "latency": watchdog_cycles = 40000;
        "random": watchdog_cycles = 100000;
        "slots": watchdog_cycles = 300000;
@@ -416,7 +416,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
        default: watchdog_cycles = 150000;
      endcase
      if (then_name != "")
-@@ -2285,6 +2523,7 @@
+@@ -2644,6 +2882,7 @@
        "random": test_random();
        "slots": test_slots();
        "duplicates": test_duplicates();
@@ -427,7 +427,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
 diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
 --- a/tb/nwp_tb_pkg.sv
 +++ b/tb/nwp_tb_pkg.sv
-@@ -216,6 +216,8 @@
+@@ -230,6 +230,8 @@
      longint order_seq;
      nwp_command must_follow;
      bit local_source;
@@ -436,7 +436,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
      longint cq_valid_cycle = -1;
      longint cq_cycle = -1;
      logic [14:0] cq_status;
-@@ -338,6 +340,13 @@
+@@ -354,6 +356,13 @@
        return queue_size(qsize_log2);
      endfunction
  
@@ -450,12 +450,12 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
      function void set_control(logic [31:0] value);
        qsize_log2 = int'(value[3:0]);
        retry_limit = int'(value[6:4]);
-@@ -576,6 +585,8 @@
+@@ -613,6 +622,8 @@
        command.mismatch = beats != command.expected_beats();
        if (command.first_half)
          return;
 +      // FUA writes and pairs judged at their last beat are held to the remote rule, the weaker one
 +      command.local_credit = !command.second_half && !command.fua;
  
-       // a length mismatch of either half takes precedence over a fence
-       if (command.second_half) begin
+       // Each half is judged on its own, a length mismatch ahead of a fence, and a half that passes
+       // while the other fails is aborted with it.

@@ -24,7 +24,7 @@ diff -ruN a/tb/nwp_host_model.sv b/tb/nwp_host_model.sv
 diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
 --- a/tb/nwp_tb.sv
 +++ b/tb/nwp_tb.sv
-@@ -423,7 +423,7 @@
+@@ -553,7 +553,7 @@
  
    // the core holds what was written once the ring reads it back
    task automatic confirm(logic [31:0] control, int namespaces);
@@ -33,7 +33,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
      for (int n = 0; n < namespaces; n++)
        poll_register(REG_NSID + 16'(n), ns_value(n), '1, "NSID entry after configuration");
      model.set_control(control);
-@@ -434,7 +434,7 @@
+@@ -564,7 +564,7 @@
  
    task automatic set_control(logic [31:0] control);
      ring_write(REG_CONTROL, control);
@@ -42,7 +42,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
      model.set_control(control);
      wait_cycles(200);
    endtask
-@@ -1865,7 +1865,7 @@
+@@ -2224,7 +2224,7 @@
  
      // CONTROL keeps its defined fields, FENCE ignores zeros and idle namespaces, every NSID entry
      ring_write(REG_CONTROL, 32'hFFFF_9F53);
@@ -51,7 +51,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
      ring_write(REG_FENCE, 32'hFFFF_FFFF);
      wait_cycles(300);
      expect_register(REG_FENCE, 32'h0, '1, "FENCE after writing ones with nothing fenced");
-@@ -2198,6 +2198,250 @@
+@@ -2557,6 +2557,244 @@
      check_idle_registers();
    endtask
  
@@ -188,7 +188,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
 +    expect_outcome(resent, ST_SUCCESS, 1'b1, 1);
 +    expect_outcome(compare, ST_COMPARE_FAILURE, 1'b1, 0);
 +    expect_outcome(write_half, ST_FUSED_FAILED, 1'b1, 0);
-+    expect_outcome(rejected, ST_INVALID_FIELD, 1'b0);
++    expect_outcome(rejected, ST_INVALID_OPCODE, 1'b0);
 +    expect_outcome(command, ST_SUCCESS, 1'b1, 0);
 +    expect_register(REG_FENCE, 32'h0, 32'h0000_FFFF, "FENCE after a final status of a held plain write");
 +    check_hold_classes(list, 2, 0, "held writes with errors");
@@ -265,25 +265,19 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
 +    // both resets together return the bit to 0, with a submission and a ring read at once after them
 +    @(posedge clk);
 +    #(period_ns * 0.3);
-+    force_core_valids = 1'b1;
-+    force_ring_valid = 1'b1;
++    core_force_request = 1'b1;
++    ring_force_request = 1'b1;
 +    rst_n = 1'b0;
 +    ring_rst_n = 1'b0;
-+    core_in_reset = 1'b1;
-+    ring_in_reset = 1'b1;
-+    model.power_on();
-+    u_host.core_reset();
-+    u_target.power_on();
 +    #100.0;
 +    @(posedge ring_clk);
-+    #2.0;
++    #2.5;
 +    rst_n = 1'b1;
 +    ring_rst_n = 1'b1;
 +    force_core_valids = 1'b0;
 +    force_ring_valid = 1'b0;
-+    core_in_reset = 1'b0;
-+    ring_in_reset = 1'b0;
-+    core_release_cycle = cycle;
++    core_force_request = 1'b0;
++    ring_force_request = 1'b0;
 +    rejected = write_command(0, 0, 64'h5000, 0);
 +    submit(rejected);
 +    expect_register(REG_CONTROL, CONTROL_DEFAULT, '1, "CONTROL after both resets together");
@@ -302,7 +296,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
    // random mix of every command kind and answer, with back-pressure everywhere
    task automatic test_random();
      nwp_command list [$];
-@@ -2506,6 +2750,7 @@
+@@ -2865,6 +3103,7 @@
        "random": watchdog_cycles = 100000;
        "slots": watchdog_cycles = 300000;
        "credit": watchdog_cycles = 100000;
@@ -310,7 +304,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
        default: watchdog_cycles = 150000;
      endcase
      if (then_name != "")
-@@ -2524,6 +2769,7 @@
+@@ -2883,6 +3122,7 @@
        "slots": test_slots();
        "duplicates": test_duplicates();
        "credit": test_credit();
@@ -333,8 +327,8 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
 +
    // completion status fields, (DNR << 14) | (SCT << 8) | SC
    localparam logic [14:0] ST_SUCCESS = 15'h0000;
-   localparam logic [14:0] ST_INVALID_FIELD = 15'h0002;
-@@ -176,6 +182,7 @@
+   localparam logic [14:0] ST_INVALID_OPCODE = 15'h0001;
+@@ -185,6 +191,7 @@
      int sq_count;
      bit data_done;
      longint last_beat_cycle = -1;
@@ -342,7 +336,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
      int beats_sent;
  
      // intake outcome
-@@ -217,6 +224,8 @@
+@@ -231,6 +238,8 @@
      nwp_command must_follow;
      bit local_source;
      bit local_credit;
@@ -351,7 +345,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
      int cq_lane = -1;
      longint cq_valid_cycle = -1;
      longint cq_cycle = -1;
-@@ -231,6 +240,11 @@
+@@ -245,6 +254,11 @@
        return (int'(nlb) + 1) * BEATS_PER_LBA;
      endfunction
  
@@ -363,7 +357,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
      function string name();
        string text;
        text = $sformatf("command %0d (queue %0d, CID %0h, opcode %0h, FUSE %0b, NSID %0h, SLBA %0h, NLB %0d",
-@@ -264,6 +278,11 @@
+@@ -278,6 +292,11 @@
      int qsize_log2 = 8;
      int retry_limit = 3;
      int slot_limit = 56;
@@ -375,7 +369,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
      logic [31:0] nsid_table [NAMESPACES];
      bit fence [NAMESPACES];
      longint fence_set_cycle [NAMESPACES];
-@@ -297,6 +316,7 @@
+@@ -312,6 +331,7 @@
        qsize_log2 = 8;
        retry_limit = 3;
        slot_limit = 56;
@@ -383,7 +377,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
        for (int n = 0; n < NAMESPACES; n++) begin
          nsid_table[n] = '0;
          fence[n] = 1'b0;
-@@ -351,6 +371,40 @@
+@@ -367,6 +387,40 @@
        qsize_log2 = int'(value[3:0]);
        retry_limit = int'(value[6:4]);
        slot_limit = value[14:8] == 0 ? 1 : int'(value[14:8]);
@@ -424,7 +418,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
      endfunction
  
      function int lookup(logic [31:0] nsid);
-@@ -424,7 +478,10 @@
+@@ -440,7 +494,10 @@
            release_slot(command);
            release_slot(command.partner);
          end else begin
@@ -436,7 +430,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
              arm(command, ST_NS_FENCED, ORDER_NONE, order_counter);
            release_slot(command);
          end
-@@ -447,7 +504,7 @@
+@@ -463,7 +520,7 @@
          command.partner.slot_open = 1'b1;
          open_slots += 2;
        end else begin
@@ -445,7 +439,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
            command.completion_armed = 1'b0;
          command.slot_open = 1'b1;
          open_slots++;
-@@ -585,8 +642,10 @@
+@@ -622,8 +679,10 @@
        command.mismatch = beats != command.expected_beats();
        if (command.first_half)
          return;
@@ -455,9 +449,9 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
 -      command.local_credit = !command.second_half && !command.fua;
 +      command.local_credit = !command.second_half && !command.waits_remote() && !command.either_class;
  
-       // a length mismatch of either half takes precedence over a fence
-       if (command.second_half) begin
-@@ -620,7 +679,9 @@
+       // Each half is judged on its own, a length mismatch ahead of a fence, and a half that passes
+       // while the other fails is aborted with it.
+@@ -665,7 +724,9 @@
          arm(command, ST_NS_FENCED, ORDER_NONE, seq);
          release_slot(command);
        end else begin
@@ -468,7 +462,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
            arm(command, ST_SUCCESS, ORDER_LOCAL, seq);
          command.forward_expected = 1'b1;
          forward_queue.push_back(command);
-@@ -815,7 +876,7 @@
+@@ -860,7 +921,7 @@
        end
  
        if (status == ST_SUCCESS) begin
@@ -477,7 +471,7 @@ diff -ruN a/tb/nwp_tb_pkg.sv b/tb/nwp_tb_pkg.sv
            arm(command, ST_SUCCESS, ORDER_REMOTE, ++order_counter);
          clear_busy(command);
          release_slot(command);
-@@ -826,9 +887,12 @@
+@@ -871,9 +932,12 @@
          command.resend_expected = 1'b1;
          return;
        end

@@ -18,17 +18,15 @@ module nwp_ring_model
 
   // frames from other nodes between the accesses
   int filler_percent = 30;
-  // the ring node's synchronized reset releases within this many edges
-  localparam int RELEASE_EDGES = 2;
 
   nwp_frame requests [$];
 
-  // frames in the pipe, [0] on the wire now and [1] inside the node
+  // Frames in the pipe, [0] on the wire now and [1] inside the node. A frame leaves the node only
+  // if the node was out of reset at the edge that took it and is still out of reset one edge later.
   bit pipe_valid [2];
   logic [63:0] pipe_data [2];
   nwp_frame pipe_request [2];
-  bit pipe_lossy [2];
-  int edges_since_release = 0;
+  bit pipe_open [2];
   int edges = 0;
   longint frames_checked = 0;
 
@@ -39,7 +37,7 @@ module nwp_ring_model
       pipe_valid[k] = 1'b0;
       pipe_data[k] = '0;
       pipe_request[k] = null;
-      pipe_lossy[k] = 1'b1;
+      pipe_open[k] = 1'b0;
     end
   end
 
@@ -92,24 +90,17 @@ module nwp_ring_model
     // the frame that entered one cycle ago leaves now
     if (edges < 2) begin
       edges++;
-    end else if (ring_in_reset) begin
+    end else if (ring_in_reset || !pipe_open[1]) begin
       if (ring_out_valid !== 1'b0)
-        fail($sformatf("ring_out_valid is %b during a ring reset", ring_out_valid));
-    end else if (pipe_lossy[1]) begin
-      if (ring_out_valid === 1'b1 && pipe_valid[1]) begin
-        check_frame(pipe_data[1], ring_out_data);
-        if (pipe_request[1] != null) begin
-          pipe_request[1].result = ring_out_data;
-          pipe_request[1].done = 1'b1;
-        end
-      end else if (ring_out_valid !== 1'b0) begin
-        fail($sformatf("ring_out_valid is %b just after a ring reset with no frame sent", ring_out_valid));
-      end else if (pipe_request[1] != null) begin
+        fail($sformatf("ring_out_valid is %b %s", ring_out_valid,
+                       ring_in_reset ? "during a ring reset" : "for a frame that entered the node in its reset"));
+      if (pipe_request[1] != null)
         requests.push_front(pipe_request[1]);
-      end
     end else if (ring_out_valid !== pipe_valid[1]) begin
       fail($sformatf("ring_out_valid is %b one ring cycle after a frame entered the node (valid %b)",
                      ring_out_valid, pipe_valid[1]));
+      if (pipe_request[1] != null && ring_out_valid !== 1'b1)
+        requests.push_front(pipe_request[1]);
     end else if (pipe_valid[1]) begin
       check_frame(pipe_data[1], ring_out_data);
       frames_checked++;
@@ -123,17 +114,13 @@ module nwp_ring_model
     pipe_valid[1] = pipe_valid[0];
     pipe_data[1] = pipe_data[0];
     pipe_request[1] = pipe_request[0];
-    pipe_lossy[1] = ring_in_reset || edges_since_release < RELEASE_EDGES;
-    if (ring_in_reset)
-      edges_since_release = 0;
-    else if (edges_since_release < 1000)
-      edges_since_release++;
+    pipe_open[1] = !ring_in_reset;
 
     // next frame
     pipe_request[0] = null;
     pipe_valid[0] = 1'b0;
     pipe_data[0] = {random32(), random32()};
-    if (!ring_in_reset && edges_since_release >= RELEASE_EDGES && requests.size() > 0) begin
+    if (!ring_in_reset && requests.size() > 0) begin
       pipe_request[0] = requests.pop_front();
       pipe_valid[0] = 1'b1;
       pipe_data[0] = pipe_request[0].frame;

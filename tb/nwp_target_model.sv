@@ -42,6 +42,8 @@ module nwp_target_model
   nwp_capsule responses [$];
   nwp_capsule rx_current = null;
   bit rx_busy = 1'b0;
+  bit rx_owed = 1'b0;
+  bit rx_stale = 1'b0;
   int rx_gap = 0;
 
   // a second copy of the response just accepted, which the engine owes no capsule
@@ -52,6 +54,8 @@ module nwp_target_model
   longint data_beats = 0;
   int capsules = 0;
   int aborts = 0;
+  int cuts = 0;
+  int stale_at_reset = 0;
   nwp_capsule last_capsule = null;
 
   // the remote target's storage, by NSID, LBA and beat
@@ -88,8 +92,11 @@ module nwp_target_model
 
   // a core reset cuts the capsule in flight, and every answer still owed becomes stale
   function automatic void core_reset();
+    stale_at_reset = live.size();
     foreach (live[k])
       live[k].stale = 1'b1;
+    if (rx_current != null)
+      rx_stale = rx_current.stale;
     foreach (responses[k])
       if (!responses[k].eligible) begin
         responses[k].eligible = 1'b1;
@@ -100,6 +107,7 @@ module nwp_target_model
       current.cut = 1'b1;
       cut_capsule = current;
       expect_abort = 1'b1;
+      cuts++;
       current = null;
       receiving = 1'b0;
       receiving_command = null;
@@ -358,6 +366,8 @@ module nwp_target_model
       rx_current = duplicate;
       duplicate = null;
       rx_busy = 1'b1;
+      rx_owed = 1'b0;
+      rx_stale = 1'b0;
       data = {random32(), random32(), random32(), random32()};
       data[127:113] = rx_current.status;
       data[111:96] = rx_current.tag;
@@ -399,6 +409,8 @@ module nwp_target_model
     end
     rx_current = responses[pick];
     rx_busy = 1'b1;
+    rx_owed = !rx_current.injected;
+    rx_stale = rx_current.stale;
     responses.delete(pick);
     execute(rx_current);
     data = {random32(), random32(), random32(), random32()};

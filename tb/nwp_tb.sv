@@ -10,17 +10,31 @@ module nwp_tb;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.952;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
+  // The neighbours take their side of a port 1 ps before each rising edge, so that a reset pin
+  // dropped between that sample and the edge reaches the block's flops at the edge and the
+  // neighbour's only after it, as a pin falling late in the cycle does in silicon.
+  localparam real SAMPLE_LEAD_NS = 0.001;
 
-  // ring clock at 10 ns with a phase offset, asynchronous to clk
-  initial begin
-    #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
-  end
+  // The bench's copy of each domain's reset synchronizer. A pin is taken at a rising edge and acts at
+  // the next one, and the models change state at the falling edge after that, when no port moves.
+  bit core_first_stage = 1'b0;
+  bit core_second_stage = 1'b0;
+  bit ring_first_stage = 1'b0;
+  bit ring_second_stage = 1'b0;
+  bit core_force_request = 1'b0;
+  bit ring_force_request = 1'b0;
+
+  // resets dropped at a chosen handshake: the kind to wait for, and whether it was met
+  int core_window = 0;
+  bit core_window_hit = 1'b0;
+  logic [15:0] ring_window_address = '0;
+  bit ring_window_armed = 1'b0;
+  bit ring_window_hit = 1'b0;
+
+  localparam int WINDOW_RESPONSE = 1;
+  localparam int WINDOW_STALE_RESPONSE = 2;
+  localparam int WINDOW_FIRST_BEAT = 3;
+  localparam int WINDOW_LAST_BEAT = 4;
 
   // model side of the ports
   logic         host_sq_tvalid;
@@ -56,6 +70,85 @@ module nwp_tb;
   // valids held high through a reset
   bit force_core_valids = 1'b0;
   bit force_ring_valid = 1'b0;
+
+  // the transport engine's and the ring neighbour's samples of the block's outputs
+  logic         engine_tx_tvalid;
+  logic [255:0] engine_tx_tdata;
+  logic         engine_tx_tlast;
+  logic [1:0]   engine_tx_tuser;
+  logic         engine_rx_tready;
+  logic         neighbour_valid;
+  logic [63:0]  neighbour_data;
+
+  function automatic void sample_fabric_port();
+    engine_tx_tvalid = fab_tx_tvalid;
+    engine_tx_tdata = fab_tx_tdata;
+    engine_tx_tlast = fab_tx_tlast;
+    engine_tx_tuser = fab_tx_tuser;
+    engine_rx_tready = fab_rx_tready;
+  endfunction
+
+  function automatic void sample_ring_port();
+    neighbour_valid = ring_out_valid;
+    neighbour_data = ring_out_data;
+  endfunction
+
+  function automatic bit core_window_met();
+    bit response;
+    bit capsule_beat;
+    response = fab_rx_tvalid === 1'b1 && engine_rx_tready === 1'b1 && u_target.rx_busy;
+    capsule_beat = engine_tx_tvalid === 1'b1 && fab_tx_tready === 1'b1;
+    case (core_window)
+      WINDOW_RESPONSE: return response && u_target.rx_owed && !u_target.rx_stale;
+      WINDOW_STALE_RESPONSE: return response && u_target.rx_owed && u_target.rx_stale;
+      WINDOW_FIRST_BEAT: return capsule_beat && engine_tx_tuser == 2'b01;
+      WINDOW_LAST_BEAT: return capsule_beat && engine_tx_tuser == 2'b00 && engine_tx_tlast === 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.952;
+    forever begin
+      #(period_ns / 2.0 - SAMPLE_LEAD_NS);
+      sample_fabric_port();
+      if (core_window != 0 && core_window_met()) begin
+        rst_n = 1'b0;
+        core_window = 0;
+        core_window_hit = 1'b1;
+      end
+      #(SAMPLE_LEAD_NS);
+      core_second_stage = core_first_stage;
+      core_first_stage = rst_n;
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      core_domain_step();
+    end
+  end
+
+  // ring clock at 10 ns with a phase offset, asynchronous to clk
+  initial begin
+    #3.3;
+    forever begin
+      #(5.0 - SAMPLE_LEAD_NS);
+      sample_ring_port();
+      if (ring_window_armed && ring_in_valid === 1'b1 && ring_in_data[63:53] == {RING_ID, 3'b100}
+          && ring_in_data[47:32] == ring_window_address) begin
+        ring_rst_n = 1'b0;
+        ring_window_armed = 1'b0;
+        ring_window_hit = 1'b1;
+      end
+      #(SAMPLE_LEAD_NS);
+      ring_second_stage = ring_first_stage;
+      ring_first_stage = ring_rst_n;
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+      ring_domain_step();
+    end
+  end
 
   nwp dut (
     .clk            (clk),
@@ -118,13 +211,13 @@ module nwp_tb;
 
   nwp_target_model u_target (
     .clk            (clk),
-    .fab_tx_tvalid  (fab_tx_tvalid),
+    .fab_tx_tvalid  (engine_tx_tvalid),
     .fab_tx_tready  (fab_tx_tready),
-    .fab_tx_tdata   (fab_tx_tdata),
-    .fab_tx_tlast   (fab_tx_tlast),
-    .fab_tx_tuser   (fab_tx_tuser),
+    .fab_tx_tdata   (engine_tx_tdata),
+    .fab_tx_tlast   (engine_tx_tlast),
+    .fab_tx_tuser   (engine_tx_tuser),
     .fab_rx_tvalid  (fab_rx_tvalid),
-    .fab_rx_tready  (fab_rx_tready),
+    .fab_rx_tready  (engine_rx_tready),
     .fab_rx_tdata   (fab_rx_tdata)
   );
 
@@ -132,22 +225,58 @@ module nwp_tb;
     .ring_clk       (ring_clk),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data)
+    .ring_out_valid (neighbour_valid),
+    .ring_out_data  (neighbour_data)
   );
 
-  // port rules checked on every clk edge
+  // Entering reset, the models drop what the block drops: every transfer up to the second edge after
+  // the pin has been taken by both sides. Both pins low together are a power-on.
   longint core_release_cycle = 0;
+
+  function automatic void core_domain_step();
+    if (!core_second_stage && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      force_core_valids = core_force_request;
+      if (ring_rst_n === 1'b0) begin
+        model.power_on();
+        u_target.power_on();
+      end else begin
+        model.core_reset();
+        u_target.core_reset();
+      end
+      u_host.core_reset();
+    end else if (core_second_stage && core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_release_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void ring_domain_step();
+    if (!ring_second_stage && !ring_in_reset) begin
+      ring_in_reset = 1'b1;
+      force_ring_valid = ring_force_request;
+    end else if (ring_second_stage && ring_in_reset) begin
+      ring_in_reset = 1'b0;
+    end
+  endfunction
+
+  // port rules checked on every clk edge
   bit powered = 1'b0;
   int reset_edges = 0;
   bit db_ready_seen = 1'b0;
   bit load_timeout_reported = 1'b0;
   bit rx_ready_reported = 1'b0;
+  int pin_edges = 0;
 
   always @(posedge clk) begin
     longint since_release;
+    string pin_note;
     cycle <= cycle + 1;
     since_release = cycle - core_release_cycle;
+
+    // a core reset pin that fell before this edge leaves the ports open up to its second edge
+    pin_edges = rst_n === 1'b1 ? 0 : pin_edges + 1;
+    pin_note = pin_edges > 0 ? $sformatf(" (edge %0d after the reset pin fell; the ports close only after the second)", pin_edges) : "";
 
     if (core_in_reset) begin
       reset_edges++;
@@ -171,16 +300,17 @@ module nwp_tb;
       if (since_release <= 2 && (host_sq_tready === 1'b1 || host_wd_tready === 1'b1 || host_db_tready === 1'b1))
         fail($sformatf("host ready high %0d cycles after the core reset ended, before the configuration can be loaded",
                        since_release));
-      // fab_rx_tready may only fall while a host completion queue stays full
-      if (since_release >= 3 && fab_rx_tready !== 1'b1 && cycle - u_host.cq_full_cycle > 64 && !rx_ready_reported) begin
-        fail($sformatf("fab_rx_tready is low %0d cycles after the core reset ended, with no completion queue full",
-                       since_release));
+      // fab_rx_tready may only fall while a host completion queue stays full, and rises at the second
+      // or third edge after the pin
+      if (since_release >= 1 && fab_rx_tready !== 1'b1 && cycle - u_host.cq_full_cycle > 64 && !rx_ready_reported) begin
+        fail($sformatf("fab_rx_tready is low %0d cycles after the core reset ended, with no completion queue full%s",
+                       since_release, pin_note));
         rx_ready_reported = 1'b1;
       end
       if (host_db_tready === 1'b1)
         db_ready_seen = 1'b1;
       else if (db_ready_seen)
-        fail("host_db_tready fell outside reset after the configuration was loaded");
+        fail($sformatf("host_db_tready fell outside reset after the configuration was loaded%s", pin_note));
       if (!db_ready_seen && since_release > 600 && !load_timeout_reported) begin
         fail("host readies still low 600 cycles after the core reset ended; the configuration was never loaded");
         load_timeout_reported = 1'b1;
@@ -503,26 +633,18 @@ module nwp_tb;
   endtask
 
   // resets
-  // A test can end on a ring clock edge, where the ring model samples in the same time step, so
-  // the resets are asserted off both clock edges, as the other power-on tasks do.
+  // A test can end on a ring clock edge, so the pins change well clear of both clocks' rising
+  // edges, and the models follow each domain's own reset as it acts.
   task automatic power_on();
     @(posedge clk);
     #(period_ns * 0.3);
-    core_in_reset = 1'b1;
-    ring_in_reset = 1'b1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    model.power_on();
-    u_host.core_reset();
-    u_target.power_on();
     #100.0;
     @(posedge ring_clk);
-    #2.0;
+    #2.5;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    core_in_reset = 1'b0;
-    ring_in_reset = 1'b0;
-    core_release_cycle = cycle;
     powered = 1'b1;
     while (host_db_tready !== 1'b1 && errors == 0)
       @(posedge clk);
@@ -536,17 +658,10 @@ module nwp_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    core_in_reset = 1'b1;
-    ring_in_reset = 1'b1;
-    model.power_on();
-    u_host.core_reset();
-    u_target.power_on();
     #100.0;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
-    core_in_reset = 1'b0;
-    core_release_cycle = cycle;
     for (int k = 1; k <= ring_hold_cycles; k++) begin
       @(posedge clk);
       if ((host_sq_tready !== 1'b0 || host_wd_tready !== 1'b0 || host_db_tready !== 1'b0) && errors == 0)
@@ -556,9 +671,8 @@ module nwp_tb;
       core_release_cycle = cycle;
     end
     @(posedge ring_clk);
-    #2.0;
+    #2.5;
     ring_rst_n = 1'b1;
-    ring_in_reset = 1'b0;
     while (host_db_tready !== 1'b1 && errors == 0)
       @(posedge clk);
     wait_cycles(20);
@@ -571,16 +685,10 @@ module nwp_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    core_in_reset = 1'b1;
-    ring_in_reset = 1'b1;
-    model.power_on();
-    u_host.core_reset();
-    u_target.power_on();
     #100.0;
     @(posedge ring_clk);
-    #2.0;
+    #2.5;
     ring_rst_n = 1'b1;
-    ring_in_reset = 1'b0;
     expect_register(REG_ID, ID_VALUE, '1, "ID with the core in reset");
     expect_register(REG_CONTROL, CONTROL_DEFAULT, '1, "CONTROL with the core in reset");
     expect_register(REG_STATUS, 32'h0, 32'h0001_FFFF, "STATUS with the core in power-on reset");
@@ -594,42 +702,87 @@ module nwp_tb;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
-    core_in_reset = 1'b0;
-    core_release_cycle = cycle;
     while (host_db_tready !== 1'b1 && errors == 0)
       @(posedge clk);
     wait_cycles(20);
     poll_register(REG_STATUS, 32'h0001_8080, 32'h0001_FFFF, "STATUS after the core left reset");
   endtask
 
-  task automatic core_reset(int hold_cycles, bit hold_valids);
-    @(posedge clk);
-    #(period_ns * 0.3);
-    force_core_valids = hold_valids;
-    rst_n = 1'b0;
-    core_in_reset = 1'b1;
-    model.core_reset();
-    u_host.core_reset();
-    u_target.core_reset();
+  // the pin's release, and the domain leaving reset two edges later
+  task automatic end_core_reset(int hold_cycles);
     repeat (hold_cycles) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
     force_core_valids = 1'b0;
-    core_in_reset = 1'b0;
-    core_release_cycle = cycle;
+    core_force_request = 1'b0;
+    while (core_in_reset)
+      @(posedge clk);
+  endtask
+
+  task automatic core_reset(int hold_cycles, bit hold_valids);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    core_force_request = hold_valids;
+    rst_n = 1'b0;
+    end_core_reset(hold_cycles);
+  endtask
+
+  // A core reset whose pin falls after the transport engine has sampled a chosen handshake and
+  // before the block's flops take that edge
+  task automatic core_reset_in_window(int kind, int hold_cycles, string what, int limit = 20000);
+    longint start;
+    core_window_hit = 1'b0;
+    core_window = kind;
+    start = cycle;
+    while (!core_window_hit && cycle - start < limit && errors == 0)
+      @(posedge clk);
+    if (!core_window_hit) begin
+      core_window = 0;
+      if (errors == 0)
+        fail($sformatf("bench scenario fault: no %s within %0d cycles for a core reset", what, limit));
+      return;
+    end
+    note($sformatf("core reset pin fell just before the edge of %s", what));
+    end_core_reset(hold_cycles);
+  endtask
+
+  task automatic end_ring_reset(int hold_cycles);
+    repeat (hold_cycles) @(posedge ring_clk);
+    #2.5;
+    ring_rst_n = 1'b1;
+    force_ring_valid = 1'b0;
+    ring_force_request = 1'b0;
+    while (ring_in_reset)
+      @(posedge ring_clk);
   endtask
 
   task automatic ring_reset(int hold_cycles, bit hold_valid);
     @(posedge ring_clk);
     #2.5;
-    force_ring_valid = hold_valid;
+    ring_force_request = hold_valid;
     ring_rst_n = 1'b0;
-    ring_in_reset = 1'b1;
-    repeat (hold_cycles) @(posedge ring_clk);
-    #2.5;
-    ring_rst_n = 1'b1;
-    force_ring_valid = 1'b0;
-    ring_in_reset = 1'b0;
+    end_ring_reset(hold_cycles);
+  endtask
+
+  // A ring write whose frame is in the ring node at the edge where the ring reset pin falls. The
+  // node must serve it whole or not at all, and the ring model sends a lost frame again.
+  task automatic ring_write_in_reset(logic [15:0] address, logic [31:0] value);
+    ring_window_hit = 1'b0;
+    ring_window_address = address;
+    ring_window_armed = 1'b1;
+    fork
+      ring_write(address, value);
+      begin
+        for (int k = 0; k < 400 && !ring_window_hit; k++)
+          @(posedge ring_clk);
+        if (ring_window_hit)
+          end_ring_reset(5);
+        else
+          fail($sformatf("bench scenario fault: the ring write of register %4h never reached the node", address));
+        ring_window_armed = 1'b0;
+      end
+    join
+    poll_register(address, value, '1, "register written by a frame served as the ring reset fell");
   endtask
 
   // plain and FUA writes on a few queues
@@ -883,7 +1036,7 @@ module nwp_tb;
     expect_outcome(c[0], ST_MISSING_FUSED, 1'b0);
     expect_outcome(c[1], ST_SUCCESS, 1'b1, 0);
 
-    // partner failing the namespace or length rule
+    // partner failing the namespace or length rule, which aborts its compare
     c[20] = compare_command(7, 1, 64'h328, 0);
     submit(c[20]);
     c[21] = make_command(7, 8'h01, 2'b10, 32'h0BAD_0001, 64'h328, 0, 1'b0);
@@ -894,13 +1047,14 @@ module nwp_tb;
     c[23].beats = BEATS_PER_LBA;
     submit(c[23]);
     wait_idle();
-    for (int k = 16; k < 21; k++)
+    for (int k = 16; k < 20; k++)
       expect_outcome(c[k], ST_MISSING_FUSED, 1'b0);
+    expect_outcome(c[20], ST_FUSED_FAILED, 1'b0);
     expect_outcome(c[21], ST_INVALID_NS, 1'b0);
-    expect_outcome(c[22], ST_MISSING_FUSED, 1'b0);
+    expect_outcome(c[22], ST_FUSED_FAILED, 1'b0);
     expect_outcome(c[23], ST_INVALID_FIELD, 1'b0);
 
-    // a first half failing the namespace or length rule completes at once, and its partner meets rule 3
+    // a first half failing the namespace or length rule completes at once, and its partner is aborted
     c[0] = make_command(8, 8'h05, 2'b01, 32'h0BAD_0006, 64'h360, 0, 1'b0);
     c[1] = pair_write_command(8, 1, 64'h360, 0);
     c[2] = compare_command(8, 1, 64'h370, 70);
@@ -910,11 +1064,11 @@ module nwp_tb;
       submit(c[k]);
     wait_idle();
     expect_outcome(c[0], ST_INVALID_NS, 1'b0);
-    expect_outcome(c[1], ST_MISSING_FUSED, 1'b0);
+    expect_outcome(c[1], ST_FUSED_FAILED, 1'b0);
     expect_outcome(c[2], ST_INVALID_FIELD, 1'b0);
-    expect_outcome(c[3], ST_MISSING_FUSED, 1'b0);
+    expect_outcome(c[3], ST_FUSED_FAILED, 1'b0);
 
-    // pairs judged at the last beat of the write half with a length mismatch
+    // pairs judged at the last beat of the write half, each half on its own length
     c[0] = compare_command(7, 2, 64'h500, 1);
     c[0].beats = 2 * BEATS_PER_LBA - 1;
     c[1] = pair_write_command(7, 2, 64'h500, 1);
@@ -929,9 +1083,57 @@ module nwp_tb;
     for (int k = 0; k < 6; k++)
       submit(c[k]);
     wait_idle();
-    for (int k = 0; k < 5; k++)
-      expect_outcome(c[k], ST_DATA_TRANSFER, 1'b0);
+    expect_outcome(c[0], ST_DATA_TRANSFER, 1'b0);
+    expect_outcome(c[1], ST_FUSED_FAILED, 1'b0);
+    expect_outcome(c[2], ST_FUSED_FAILED, 1'b0);
+    expect_outcome(c[3], ST_DATA_TRANSFER, 1'b0);
+    expect_outcome(c[4], ST_DATA_TRANSFER, 1'b0);
     expect_outcome(c[5], ST_SUCCESS, 1'b1, 0);
+
+    // A write half rejected for a fence when its compare met it keeps that rejection when the fence
+    // is cleared before the intake has room to take it. Ten entries waiting for their data hold the
+    // write half in the intake, and the second round sets FUA on it.
+    set_control(32'h0000_3808);
+    for (int round = 0; round < 2; round++) begin
+      nwp_command blocker;
+      nwp_command waiting [10];
+      nwp_command compare;
+      nwp_command write_half;
+
+      blocker = write_command(5, 3, 64'(16'h900 + round * 64), 0);
+      script(blocker, ST_UNRECOVERED_READ);
+      blocker.response_held = 1'b1;
+      submit(blocker);
+      wait_sent(blocker);
+      for (int k = 0; k < 10; k++) begin
+        waiting[k] = write_command(10 + k % 2, 1, 64'(16'hA00 + round * 128 + k * 8), 0);
+        waiting[k].hold_last = k < 2;
+        submit(waiting[k]);
+      end
+      compare = compare_command(6, 3, 64'(16'hB00 + round * 16), 1);
+      write_half = make_command(6, 8'h01, 2'b10, ns_value(3), 64'(16'hB00 + round * 16), 1, round == 1);
+      write_half.take_fence_given = 1'b1;
+      write_half.take_fence = 1'b1;
+      submit(compare);
+      submit(write_half);
+      wait_accepted(write_half);
+      wait_cycles(100);
+
+      // the final status fences NSID 4, then one record leaves and the compare meets its partner
+      blocker.response_held = 1'b0;
+      wait_fence(3);
+      waiting[0].last_cycle = cycle + 2;
+      wait_done(compare, 3000);
+
+      // the fence is cleared while the write half waits, then the intake gets room for it
+      clear_fence(3);
+      waiting[1].last_cycle = cycle + 2;
+      wait_idle();
+      expect_outcome(compare, ST_FUSED_FAILED, 1'b0);
+      expect_outcome(write_half, ST_NS_FENCED, 1'b0);
+      expect_outcome(blocker, ST_SUCCESS, 1'b1, 0);
+    end
+    set_control(CONTROL_DEFAULT);
 
     check_storage();
     check_idle_registers();
@@ -1053,7 +1255,8 @@ module nwp_tb;
     wait_fence(7);
     clear_fence(7);
 
-    // a length mismatch takes precedence over a fence met at the last beat, of a plain write and of either half of a pair
+    // A length mismatch takes precedence over a fence met at the last beat, of a plain write and of
+    // either half of a pair. The other half of the pair meets the fence on its own.
     for (int k = 0; k < 3; k++) begin
       command = write_command(8, 7, 64'(16'h100 + k * 8), 0);
       script(command, ST_WRITE_FAULT);
@@ -1076,8 +1279,8 @@ module nwp_tb;
         submit(compare);
         submit(write_half);
         wait_done(write_half);
-        expect_outcome(compare, ST_DATA_TRANSFER, 1'b0);
-        expect_outcome(write_half, ST_DATA_TRANSFER, 1'b0);
+        expect_outcome(compare, k == 1 ? ST_DATA_TRANSFER : ST_NS_FENCED, 1'b0);
+        expect_outcome(write_half, k == 1 ? ST_NS_FENCED : ST_DATA_TRANSFER, 1'b0);
         long_write = write_half;
       end
       if (!(model.fence[7] && model.fence_set_cycle[7] < long_write.last_beat_cycle - FENCE_WINDOW))
@@ -1254,15 +1457,15 @@ module nwp_tb;
 
     count = 0;
 
-    // rule 2, reserved FUSE and opcodes other than write and fused compare
+    // rule 2, reserved FUSE, a compare that is not a first half, and opcodes other than write and compare
     c[count] = make_command(2, 8'h01, 2'b11, ns_value(1), 64'h100, 0, 1'b0);
     expected[count++] = ST_INVALID_FIELD;
     c[count] = make_command(2, 8'h02, 2'b00, ns_value(1), 64'h108, 0, 1'b0);
-    expected[count++] = ST_INVALID_FIELD;
+    expected[count++] = ST_INVALID_OPCODE;
     c[count] = make_command(2, 8'h05, 2'b00, ns_value(1), 64'h110, 0, 1'b0);
     expected[count++] = ST_INVALID_FIELD;
     c[count] = make_command(2, 8'h00, 2'b00, ns_value(1), 64'h118, 1, 1'b1);
-    expected[count++] = ST_INVALID_FIELD;
+    expected[count++] = ST_INVALID_OPCODE;
     c[count] = write_command(2, 1, 64'h120, 0);
     expected[count++] = ST_SUCCESS;
 
@@ -1355,6 +1558,82 @@ module nwp_tb;
     wait_idle();
     expect_outcome(c[1], ST_INVALID_FIELD, 1'b0);
     expect_outcome(c[2], ST_SUCCESS, 1'b1, 0);
+
+    // NVMe codes of the opcode and fused rules, one entry after another on queue 9 with all data sent
+    count = 0;
+    c[count] = make_command(9, 8'h02, 2'b00, ns_value(1), 64'h700, 0, 1'b0);
+    expected[count++] = ST_INVALID_OPCODE;
+    c[count] = make_command(9, 8'h09, 2'b00, ns_value(1), 64'h708, 0, 1'b0);
+    expected[count++] = ST_INVALID_OPCODE;
+    c[count] = make_command(9, 8'h81, 2'b00, ns_value(1), 64'h710, 0, 1'b0);
+    expected[count++] = ST_INVALID_OPCODE;
+    c[count] = make_command(9, 8'h02, 2'b11, ns_value(1), 64'h718, 0, 1'b0);
+    expected[count++] = ST_INVALID_OPCODE;
+    c[count] = make_command(9, 8'h09, 2'b10, ns_value(1), 64'h720, 0, 1'b0);
+    expected[count++] = ST_INVALID_OPCODE;
+
+    // a compare with an NSID not in the table, then its write half
+    c[count] = make_command(9, 8'h05, 2'b01, 32'd777, 64'h728, 0, 1'b0);
+    expected[count++] = ST_INVALID_NS;
+    c[count] = pair_write_command(9, 1, 64'h728, 0);
+    expected[count++] = ST_FUSED_FAILED;
+
+    // a compare, then its write half with an NSID not in the table
+    c[count] = compare_command(9, 1, 64'h730, 0);
+    expected[count++] = ST_FUSED_FAILED;
+    c[count] = make_command(9, 8'h01, 2'b10, 32'd888, 64'h730, 0, 1'b0);
+    expected[count++] = ST_INVALID_NS;
+
+    // pairs of NLB 1 with 16 beats on the compare, then on the write half
+    c[count] = compare_command(9, 1, 64'h738, 1);
+    c[count].beats = BEATS_PER_LBA;
+    expected[count++] = ST_DATA_TRANSFER;
+    c[count] = pair_write_command(9, 1, 64'h738, 1);
+    expected[count++] = ST_FUSED_FAILED;
+    c[count] = compare_command(9, 1, 64'h748, 1);
+    expected[count++] = ST_FUSED_FAILED;
+    c[count] = pair_write_command(9, 1, 64'h748, 1);
+    c[count].beats = BEATS_PER_LBA;
+    expected[count++] = ST_DATA_TRANSFER;
+
+    // FUSE 11b, a write as a first half and a compare without FUSE 01b keep 0002h
+    c[count] = make_command(9, 8'h01, 2'b11, ns_value(1), 64'h758, 0, 1'b0);
+    expected[count++] = ST_INVALID_FIELD;
+    c[count] = make_command(9, 8'h01, 2'b01, ns_value(1), 64'h760, 0, 1'b0);
+    expected[count++] = ST_INVALID_FIELD;
+    c[count] = make_command(9, 8'h05, 2'b00, ns_value(1), 64'h768, 0, 1'b0);
+    expected[count++] = ST_INVALID_FIELD;
+
+    // a first half followed by another entry, and a second half with no first half, keep 000Ah
+    c[count] = compare_command(9, 1, 64'h770, 0);
+    expected[count++] = ST_MISSING_FUSED;
+    c[count] = write_command(9, 1, 64'h778, 0);
+    expected[count++] = ST_SUCCESS;
+    c[count] = pair_write_command(9, 1, 64'h780, 0);
+    expected[count++] = ST_MISSING_FUSED;
+    c[count] = compare_command(9, 1, 64'h788, 0);
+    expected[count++] = ST_MISSING_FUSED;
+    c[count] = make_command(9, 8'h02, 2'b10, ns_value(1), 64'h788, 0, 1'b0);
+    expected[count++] = ST_INVALID_OPCODE;
+
+    // a failed first half aborts only a partner that comes right after it
+    c[count] = make_command(9, 8'h05, 2'b01, 32'd777, 64'h790, 0, 1'b0);
+    expected[count++] = ST_INVALID_NS;
+    c[count] = write_command(9, 1, 64'h798, 0);
+    expected[count++] = ST_SUCCESS;
+    c[count] = pair_write_command(9, 1, 64'h790, 0);
+    expected[count++] = ST_MISSING_FUSED;
+    c[count] = make_command(9, 8'h05, 2'b01, ns_value(1), 64'h7A0, 70, 1'b0);
+    c[count].beats = 3;
+    expected[count++] = ST_INVALID_FIELD;
+    c[count] = pair_write_command(10, 1, 64'h7A0, 0);
+    expected[count++] = ST_MISSING_FUSED;
+
+    for (int k = 0; k < count; k++)
+      submit(c[k]);
+    wait_idle();
+    for (int k = 0; k < count; k++)
+      expect_outcome(c[k], expected[k], expected[k] == ST_SUCCESS);
 
     check_storage();
     check_idle_registers();
@@ -1702,7 +1981,15 @@ module nwp_tb;
     nwp_command list [$];
     int stale;
     int drops_before;
+    int only_window;
     logic [31:0] value;
+    string window_names [5];
+
+    // +window=N runs only that one of the core resets dropped at a handshake below
+    window_names = '{"", "a response", "a response for a capsule of the previous epoch",
+                     "the first header beat of a capsule", "the last beat of a capsule"};
+    if (!$value$plusargs("window=%d", only_window))
+      only_window = 0;
 
     configure(32'h0000_0824, 8);
     u_target.delay_min = 30;
@@ -1724,9 +2011,12 @@ module nwp_tb;
     u_target.hold_all = 1'b1;
     while (!(u_target.live.size() >= 4 && u_target.receiving && u_target.beat >= 3) && errors == 0)
       @(posedge clk);
-    stale = u_target.live.size();
     drops_before = model.drop_rsp;
     core_reset(12, 1'b1);
+    stale = u_target.stale_at_reset;
+    if (u_target.cuts != 1)
+      fail($sformatf("bench scenario fault: the transport engine saw %0d capsules cut by the core reset, expected one",
+                     u_target.cuts));
 
     // traffic offered from the first cycle after the reset
     for (int i = 0; i < 6; i++)
@@ -1753,6 +2043,71 @@ module nwp_tb;
     expect_register(REG_FENCE, 32'h20, 32'h0000_FFFF, "FENCE after a ring reset");
     wait_idle();
     check_idle_registers();
+
+    // Core resets whose pin falls after the transport engine has sampled a handshake and before the
+    // block's flops take that edge. What the engine saw decides whether the first beat after the
+    // reset is an abort beat, and forwarding must resume once every capsule sent before the reset
+    // is answered.
+    u_target.ready_percent = 70;
+    for (int kind = WINDOW_RESPONSE; kind <= WINDOW_LAST_BEAT; kind++) begin
+      int aborts_before;
+      int cuts_before;
+      int capsules_before;
+      longint start;
+      if (only_window != 0 && only_window != kind)
+        continue;
+      aborts_before = u_target.aborts;
+      cuts_before = u_target.cuts;
+      start_traffic(24, 16'h8000 + kind * 1024, 50);
+      capsules_before = u_target.capsules;
+      while (u_target.capsules < capsules_before + 4 && errors == 0)
+        @(posedge clk);
+
+      // responses owed for capsules of the previous epoch, from a core reset of their own
+      if (kind == WINDOW_STALE_RESPONSE) begin
+        while (u_target.live.size() < 4 && errors == 0)
+          @(posedge clk);
+        core_reset(6, 1'b0);
+        start_traffic(8, 16'h8800, 50);
+      end
+
+      core_reset_in_window(kind, 6, window_names[kind]);
+      command = fua_command(2, 1, 64'(16'h9000 + kind * 8), 0);
+      submit(command);
+      for (int i = 0; i < 4; i++)
+        submit(write_command(i, i, 64'(16'h9100 + kind * 64 + i * 8), 1));
+
+      // every capsule sent before the reset answered, then forwarding again
+      start = cycle;
+      while ((u_target.stale_count() > 0 || u_target.expect_abort) && cycle - start < 5000 && errors == 0)
+        @(posedge clk);
+      start = cycle;
+      while (!command.forwarded && cycle - start < 2000 && errors == 0)
+        @(posedge clk);
+      if (!command.forwarded && errors == 0)
+        fail($sformatf("nothing forwarded 2000 cycles after every capsule sent before the core reset at %s was answered; waiting for %s; %s",
+                       window_names[kind], model.waiting_for(), state_summary()));
+      wait_idle();
+      expect_register(REG_DROP_RSP, 32'(model.drop_rsp), '1, $sformatf("DROP_RSP after the core reset at %s", window_names[kind]));
+      if (u_target.aborts - aborts_before != u_target.cuts - cuts_before)
+        fail($sformatf("%0d abort beats after the core resets of the case at %s, where the transport engine saw %0d capsules cut",
+                       u_target.aborts - aborts_before, window_names[kind], u_target.cuts - cuts_before));
+    end
+    u_target.ready_percent = 90;
+    check_idle_registers();
+
+    // Ring resets whose pin falls as the node takes a write of CONTROL, then of an unused NSID entry.
+    // Each is served whole or not at all, and the core gets the value.
+    ring_write_in_reset(REG_CONTROL, 32'h0000_7F74);
+    model.set_control(32'h0000_7F74);
+    ring_write_in_reset(REG_NSID + 16'd12, 32'h0BAD_C0DE);
+    model.nsid_table[12] = 32'h0BAD_C0DE;
+    wait_cycles(300);
+    submit(make_command(3, 8'h01, 2'b00, 32'h0BAD_C0DE, 64'h40, 0, 1'b1));
+    for (int i = 0; i < 10; i++)
+      submit(write_command(4, i % 8, 64'(16'h9800 + i * 8), 0));
+    wait_idle();
+    set_control(32'h0000_0824);
 
     // core reset between capsules, then the held CONTROL of 16-entry queues and 8 slots a queue
     core_reset(8, 1'b1);

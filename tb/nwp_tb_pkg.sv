@@ -17,12 +17,14 @@ package nwp_tb_pkg;
 
   // completion status fields, (DNR << 14) | (SCT << 8) | SC
   localparam logic [14:0] ST_SUCCESS = 15'h0000;
+  localparam logic [14:0] ST_INVALID_OPCODE = 15'h0001;
   localparam logic [14:0] ST_INVALID_FIELD = 15'h0002;
   localparam logic [14:0] ST_DATA_TRANSFER = 15'h0004;
   localparam logic [14:0] ST_FUSED_FAILED = 15'h0009;
   localparam logic [14:0] ST_MISSING_FUSED = 15'h000A;
   localparam logic [14:0] ST_INVALID_NS = 15'h000B;
   localparam logic [14:0] ST_COMPARE_FAILURE = 15'h0285;
+  localparam logic [14:0] ST_UNRECOVERED_READ = 15'h0281;
   localparam logic [14:0] ST_NS_FENCED = 15'h4082;
   localparam logic [14:0] ST_PATH_ERROR = 15'h0300;
   localparam logic [14:0] ST_PATH_OTHER = 15'h0371;
@@ -194,6 +196,11 @@ package nwp_tb_pkg;
     bit mismatch;
     bit slot_open;
 
+    // fence state that the intake meets when it takes the entry, where a directed test knows it
+    // differs from the state at the submission handshake
+    bit take_fence_given;
+    bit take_fence;
+
     // forwarding
     bit forward_expected;
     bit forwarded;
@@ -282,6 +289,7 @@ package nwp_tb_pkg;
     int open_slots;
     int forward_count;
     nwp_command held_first;
+    nwp_command failed_first;
     nwp_command pending [int];
     nwp_command forward_queue [$];
     nwp_command doomed [$];
@@ -332,6 +340,7 @@ package nwp_tb_pkg;
       armed_remote.delete();
       pair_next = null;
       held_first = null;
+      failed_first = null;
       for (int s = 0; s < SLOTS; s++)
         slot_owner[s] = null;
       for (int n = 0; n < NAMESPACES; n++)
@@ -479,6 +488,8 @@ package nwp_tb_pkg;
         return ST_INVALID_NS;
       if (command.nlb > 63)
         return ST_INVALID_FIELD;
+      if (command.take_fence_given)
+        return command.take_fence ? ST_NS_FENCED : ST_SUCCESS;
       if (fenced_now(command, "intake"))
         return ST_NS_FENCED;
       return ST_SUCCESS;
@@ -499,14 +510,22 @@ package nwp_tb_pkg;
         slot_owner[command.slot] = null;
     endfunction
 
+    function bit is_partner(nwp_command first, nwp_command command);
+      return command.queue == first.queue && command.fuse == 2'b10 && command.opcode == 8'h01;
+    endfunction
+
     // submission handshake
     function void submission(nwp_command command);
       int key;
       longint seq;
       logic [14:0] status;
       nwp_command first;
+      nwp_command failed;
 
+      // a first half that failed its own rules aborts its partner only if the partner comes next
       seq = ++order_counter;
+      failed = failed_first;
+      failed_first = null;
       if (command.queue >= NUM_QP) begin
         if (held_first != null) begin
           reject(held_first, ST_MISSING_FUSED, seq);
@@ -524,11 +543,16 @@ package nwp_tb_pkg;
         fail($sformatf("bench scenario fault: CID %0h reused on queue %0d", command.cid, command.queue));
       pending[key] = command;
 
+      if (failed != null && is_partner(failed, command)) begin
+        reject(command, ST_FUSED_FAILED, seq);
+        return;
+      end
+
       // fused pair partner
       if (held_first != null) begin
         first = held_first;
         held_first = null;
-        if (command.queue == first.queue && command.fuse == 2'b10 && command.opcode == 8'h01) begin
+        if (is_partner(first, command)) begin
           status = namespace_rules(command);
           if (status == ST_SUCCESS) begin
             if (command.nsidx != first.nsidx)
@@ -540,7 +564,7 @@ package nwp_tb_pkg;
             first.first_half = 1'b1;
             command.second_half = 1'b1;
           end else begin
-            reject(first, ST_MISSING_FUSED, seq);
+            reject(first, ST_FUSED_FAILED, seq);
             reject(command, status, seq);
           end
           return;
@@ -549,8 +573,12 @@ package nwp_tb_pkg;
       end
 
       // rules 2 to 7
+      if (command.opcode != 8'h01 && command.opcode != 8'h05) begin
+        reject(command, ST_INVALID_OPCODE, seq);
+        return;
+      end
       if (command.fuse == 2'b11 || (command.opcode == 8'h01 && command.fuse == 2'b01)
-          || (command.opcode == 8'h05 && command.fuse != 2'b01) || (command.opcode != 8'h01 && command.opcode != 8'h05)) begin
+          || (command.opcode == 8'h05 && command.fuse != 2'b01)) begin
         reject(command, ST_INVALID_FIELD, seq);
         return;
       end
@@ -564,6 +592,8 @@ package nwp_tb_pkg;
         held_first = command;
         return;
       end
+      if (command.fuse == 2'b01)
+        failed_first = command;
       if (status != ST_SUCCESS) begin
         reject(command, status, seq);
         return;
@@ -584,19 +614,27 @@ package nwp_tb_pkg;
       if (command.first_half)
         return;
 
-      // a length mismatch of either half takes precedence over a fence
+      // Each half is judged on its own, a length mismatch ahead of a fence, and a half that passes
+      // while the other fails is aborted with it.
       if (command.second_half) begin
-        logic [14:0] status;
+        logic [14:0] compare_status;
+        logic [14:0] write_status;
         compare = command.partner;
-        if (compare.mismatch || command.mismatch)
-          status = ST_DATA_TRANSFER;
-        else if (fenced_now(command, "last data beat"))
-          status = ST_NS_FENCED;
-        else
-          status = ST_SUCCESS;
-        if (status != ST_SUCCESS) begin
-          arm(compare, status, ORDER_NONE, seq);
-          arm(command, status, ORDER_NONE, seq);
+        compare_status = compare.mismatch ? ST_DATA_TRANSFER : ST_SUCCESS;
+        write_status = command.mismatch ? ST_DATA_TRANSFER : ST_SUCCESS;
+        if (!(compare.mismatch && command.mismatch) && fenced_now(command, "last data beat")) begin
+          if (!compare.mismatch)
+            compare_status = ST_NS_FENCED;
+          if (!command.mismatch)
+            write_status = ST_NS_FENCED;
+        end
+        if (compare_status != ST_SUCCESS || write_status != ST_SUCCESS) begin
+          if (compare_status == ST_SUCCESS)
+            compare_status = ST_FUSED_FAILED;
+          if (write_status == ST_SUCCESS)
+            write_status = ST_FUSED_FAILED;
+          arm(compare, compare_status, ORDER_NONE, seq);
+          arm(command, write_status, ORDER_NONE, seq);
           command.must_follow = compare;
           release_slot(compare);
           release_slot(command);
