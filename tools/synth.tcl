@@ -25,8 +25,8 @@ foreach macro $env(MACROS) { read_lef $platform/lef/$macro.lef }
 
 # cells
 # Flops with a Q pin (DFFHQx4, DFFLQx4) and those with set or reset have no scan twin, so only
-# DFFHQN/DFFLQN may be mapped. The asynchronous DFFASRHQN stays for the reset synchronizers, which
-# the RTL writes with a clear and which are never scanned. Scan flops and clock gates come later
+# DFFHQN/DFFLQN may be mapped. The asynchronous DFFASRHQN stays for the synchronizers of each reset
+# into the other domain, which the RTL writes with a clear and which are never scanned. Scan flops and clock gates come later
 # or from the RTL; latches are not wanted; the thin xp cells crowd pins, as on the platform.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHLx* DLLx*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
