@@ -69,8 +69,9 @@ set_output_delay {*}$ring_scan_clock -max $ring_scan_budget [get_ports {scan_out
 set_output_delay {*}$ring_scan_clock -min 0 [get_ports {scan_out[16]}]
 
 # resets
-# Both resets are asynchronous at their pins and reach only the reset synchronizers' clears.
-# We bound that wire to one core period and drop removal, which the synchronizers make safe.
+# Both resets are asynchronous at their pins and reach only the reset synchronizers: the first stage
+# in their own domain and the clears in the other. We bound that wire to one core period and drop hold
+# and removal, which the synchronizers make safe.
 set_max_delay -ignore_clock_latency 952 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

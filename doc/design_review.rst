@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who took no part in it and had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan added four cases (SR-1 to SR-4), and a reading of the signed-off base three more (CR-1 to CR-3). Each row gives the failing case, its severity, the fix now in the plan and specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs, and flow runs by their row in ``runs/runs.rst``.
+The plan was reviewed before design work by readers who took no part in it and had only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan added four cases (SR-1 to SR-4), a reading of the signed-off base three more (CR-1 to CR-3), and a reading of the change that takes each reset at a clock edge three more (RR-1 to RR-3). Each row gives the failing case, its severity, the fix now in the plan and specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs, and flow runs by their row in ``runs/runs.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The plan was reviewed before design work by readers who took no part in it and h
    * - DR-13
      - moderate
      - A port accepts a transfer in the first cycle of reset.
-     - Every ready and output valid is gated by the synchronized reset.
+     - Every ready and output valid is gated by the synchronized reset, which takes the pin at a clock edge for assertion as well as release, so a port and the logic behind it enter reset at the same edge.
      - ``test=reset``; ``test=config``; a port monitor in every run
    * - SR-1
      - serious
@@ -112,5 +112,22 @@ The plan was reviewed before design work by readers who took no part in it and h
      - ECO stages repair hold on the layout tool's own extraction, with the tree stage's pre-route SRAM margin still applied, so every ECO adds cells that sign-off does not need.
      - The ECO stages read sign-off's parasitics of their start and keep only the clock's 8 ps of hold uncertainty.
      - hold ECO of R21 (0 cells added)
+   * - RR-1
+     - serious
+     - With each reset taken at a clock edge in both domains, a core reset of four clk cycles inside a ring reset falls between two ring_clk edges. The core sees both resets and clears its power-on state, while the ring node keeps its registers.
+     - Each reset reaches the other domain through a synchronizer that asserts at once (``nwp_reset_cross``), so any overlap is a power-on in both domains. Only the own domain's synchronizer takes the pin at an edge.
+     - not covered by a bench run
+   * - RR-2
+     - moderate
+     - The plan left the open-capsule flag out of the power-on class. Reset with the other state, it would drop the abort beat after a first header beat accepted at the last edge before the reset.
+     - The flag is kept through a core reset alone, as the specification's abort beat needs.
+     - ``test=reset`` (first and last beat at the last edge)
+   * - RR-3
+     - minor
+     - With no asynchronous clear, the readies and output valids are unknown at power-on until the second clock edge with the reset low.
+     - The integration notes tell the chip to hold its neighbours in reset over those edges.
+     - four-state check (``make xcheck``)
+
+The reading of the reset change also raised cases that the design already meets: the queue-state clock gates open while the core is in reset, the ring node starts the configuration transfer from the core's loaded flag and not from the core's reset, forwarding waits for the kept count of unanswered capsules, and the reset pins are bounded by the constraints. Two older cases from it are open and were not worked through: a namespace entry refused by the core and then reloaded after a core reset alone, and a status snapshot taken while the core enters reset.
 
 The readings also recomputed, and found sound, the outline arithmetic (an L core of about 64,100 um², 56% with 23,194 um² of macros), the pin counts on every edge, the I/O budgets, SRAM access with its 10% derate, both latencies at 6 cycles, the 98.5% fabric-side efficiency, the buffer covering about 2,000 cycles of target round trip, and the cell estimate against the sign-off limit of this machine.

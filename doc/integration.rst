@@ -74,14 +74,14 @@ Clocks and resets
 
 The two clocks are asynchronous to each other in both modes, and the chip needs no phase relation between them. Inside the block, configuration and status cross by a four-phase handshake through two-flop synchronizers, and the constraints bound each crossing path to one core period. Each clock pin is assumed to be driven by a ``BUFx8_ASAP7_75t_L`` class buffer of the chip's clock tree. The block roots its own tree at the pin. Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks.
 
-The resets ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. Each may be asserted asynchronously and must be held for at least four cycles of its own clock, with that clock running. The release passes a two-flop synchronizer in each domain, and the chip needs no timing relation between a reset and its clock at the pin. The constraints bound the wire from each reset pin to its synchronizers to 952 ps. The chip must keep these rules:
+The resets ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. Each must be held for at least four cycles of its own clock, with that clock running, and the chip needs no timing relation between a reset and its clock at the pin. Assertion and release both pass a two-flop synchronizer in each domain, so a reset pin that falls between rising edges k - 1 and k of its clock closes every port of its domain just after edge k + 1 (the second rising edge after the pin falls), and the logic behind the ports takes every handshake up to edge k + 1. A pin that rises between edges j - 1 and j releases the domain at edge j + 1. The constraints bound the wire from each reset pin to its synchronizers' first stages to 952 ps. The chip must keep these rules:
 
-- At power-on the chip asserts both resets together for at least four ``ring_clk`` cycles. Only then do the configuration registers, the fence bits, NS_REFUSED, the reset epoch, the count of unanswered capsules and the DROP counters return to their reset values.
-- After a core reset alone, the host front end restarts on a command boundary. It offers no write data of a command whose submission was offered before the reset, and it rings the SQ tail doorbells again for the entries it still wants processed, counting from head and tail 0. The host readies stay low until the core has loaded its configuration from the ring node (bit 16 of STATUS), which it does within 100 ns of the end of the reset.
+- At power-on the chip asserts both resets together for at least four ``ring_clk`` cycles. Only then do the configuration registers, the fence bits, NS_REFUSED, the reset epoch, the count of unanswered capsules, the open-capsule flag and the DROP counters return to their reset values.
+- After a core reset alone, the host front end restarts on a command boundary. It offers no write data of a command whose submission was offered before the reset, and it rings the SQ tail doorbells again for the entries it still wants processed, counting from head and tail 0. The host readies stay low until the core has loaded its configuration from the ring node (bit 16 of STATUS), which it does within 100 ns of edge j + 1.
 - After a core reset alone, the transport engine keeps answering the capsules sent before it, and the block drops and counts those answers. The first beat offered after the reset may be an abort beat (``tlast`` = 1, ``tuser`` = 10b) for a capsule that the reset cut, which the engine discards and answers once.
 - A ring reset alone loses the frames inside the ring node and holds ``ring_out_valid`` low, and the register values are kept.
 
-All readies and output valids of a domain fall in the first cycle of its reset and stay low while it lasts. The interface specification (section Resets) gives the full effect.
+At power-on the readies and output valids are undefined until just after the second rising edge of their clock with the reset low, so the host front end and the transport engine must stay in reset, or ignore the block's ports, until then. The interface specification (section Resets) gives the full effect.
 
 Port timing
 -----------

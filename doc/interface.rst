@@ -12,12 +12,12 @@ Clocks and resets
 Port       Direction Description
 ========== ========= ===========================================================
 clk        in        core clock, 1.05 GHz (952 ps)
-rst_n      in        core reset, active low, asynchronous assertion
+rst_n      in        core reset, active low, synchronized to ``clk`` inside the block
 ring_clk   in        register ring clock, 100 MHz, asynchronous to ``clk``
-ring_rst_n in        ring reset, active low, asynchronous assertion
+ring_rst_n in        ring reset, active low, synchronized to ``ring_clk`` inside the block
 ========== ========= ===========================================================
 
-Every port except ``ring_*`` belongs to ``clk``. Both resets may be asserted asynchronously and must be held for at least four cycles of their own clock, with that clock running. The release is synchronized inside the block.
+Every port except ``ring_*`` belongs to ``clk``. Each reset pin may change at any time, with no timing relation to its clock. The block takes assertion and release alike at a rising edge of the domain's clock (see Resets). Each reset must be held for at least four cycles of its own clock, with that clock running.
 
 Host side
 ---------
@@ -60,28 +60,36 @@ The front end offers a submission only after it has rung that queue's SQ tail do
 
 With the first command's data held back, for example, the block accepts 14 entries and takes 10. When an entry of a queue number below ``NUM_QP`` leaves the queue it advances that queue's SQ head by one, and it is handled by the first rule below that applies.
 
-======= ========================================= ============================= ==========
+======= ========================================== ============================= ==========
 Order   Condition                                  Outcome                       Status
-======= ========================================= ============================= ==========
+======= ========================================== ============================= ==========
 1       queue number >= NUM_QP                     dropped, data drained,        none
                                                    DROP_SQ counted
-2       FUSE = 11b, a write with FUSE = 01b, a     error completion, data        0002h
-        compare without FUSE = 01b, or any other   drained
-        opcode
-3       FUSE = 10b with no first half waiting      error completion, data        000Ah
+2       opcode other than 01h (write) and 05h      error completion, data        0001h
+        (compare), whatever its FUSE               drained
+3       FUSE = 11b, a write with FUSE = 01b, or a  error completion, data        0002h
+        compare without FUSE = 01b                 drained
+4       FUSE = 10b with no first half waiting      error completion, data        000Ah or
+                                                   drained                       0009h
+5       NSID not in the namespace table            error completion, data        000Bh
                                                    drained
-4       NSID not in the namespace table            error completion, data        000Bh
+6       NLB > 63 (over 32 KB)                      error completion, data        0002h
                                                    drained
-5       NLB > 63 (over 32 KB)                      error completion, data        0002h
+7       namespace fenced                           error completion, data        4082h
                                                    drained
-6       namespace fenced                           error completion, data        4082h
-                                                   drained
-7       otherwise                                  takes a command slot
-======= ========================================= ============================= ==========
+8       otherwise                                  takes a command slot
+======= ========================================== ============================= ==========
 
-The status column is the 15-bit status field of the completion (bits 31:17 of dword 3), written as (DNR << 14) | (SCT << 8) | SC. An error completion is queued when its entry leaves the four-entry queue, before its data is drained. The queue-number rule drops the entry without a completion because no completion queue exists for it, and it does not touch any queue state.
+The status column is the 15-bit status field of the completion (bits 31:17 of dword 3), written as (DNR << 14) | (SCT << 8) | SC. An error completion is queued when its entry leaves the four-entry queue, before its data is drained. The queue-number rule drops the entry without a completion because no completion queue exists for it, and it does not touch any queue state. If two namespace table entries hold the same NSID, the lower entry is used.
 
-Fused pairs. The two halves of a fused compare-and-write pair must arrive on consecutive accepted beats of one queue: a compare with FUSE = 01b, then a write with FUSE = 10b. The block holds a first half until the next beat arrives. If that beat is its partner (same queue, FUSE = 10b, opcode 01h) both take slots. Otherwise the first half completes with status 000Ah (command aborted due to missing fused command) and its data is drained, and the new beat is then handled by the table above. A first half that fails rules 4 to 6 completes with its own status at once, and its partner then meets rule 3. A first half that passes them but whose partner fails them completes with 000Ah, and the partner with its own status. The write half of a pair is not held to the slot limit, so that a pair can pass with SLOT_LIMIT = 1. If two table entries hold the same NSID, the lower entry is used. Both halves of a pair are checked against the namespace and length rules separately. The front end must offer the entry after a first half without waiting for anything of the block: the first half's data is not taken until that entry has arrived, so a first half left alone holds up all later write data.
+Fused pairs. The two halves of a fused compare-and-write pair must arrive on consecutive accepted beats of one queue: a compare with FUSE = 01b, then its partner, a write with FUSE = 10b on the same queue. Each half is checked against rules 5 to 7 on its own, and the write half is not held to the slot limit, so that a pair can pass with SLOT_LIMIT = 1. The outcomes are:
+
+- A first half that passes rules 5 to 7 is held until the next beat arrives. If that beat is its partner and the partner passes them too, both take slots.
+- If the partner of a held first half fails rule 5, 6 or 7, the first half completes with 0009h (command aborted due to failed fused command) and the partner with its own status (000Bh, 0002h or 4082h). The partner's status is decided together with the first half's, and it keeps that status, data drained and never forwarded, even if the fence is cleared before the partner leaves the four-entry queue.
+- If the beat after a held first half is not its partner, the first half completes with 000Ah (command aborted due to missing fused command) and its data is drained, and the new beat is handled by the table above.
+- A first half that fails rule 5, 6 or 7 completes with its own status at once. If the next beat accepted on the port is its partner, the partner meets rule 4 and completes with 0009h, and its data is drained. Any other beat that meets rule 4 completes with 000Ah.
+
+The front end must offer the entry after a first half without waiting for anything of the block: the first half's data is not taken until that entry has arrived, so a first half left alone holds up all later write data.
 
 Write data
 ~~~~~~~~~~
@@ -97,7 +105,7 @@ host_wd_tlast       in        last beat of a command's data
 
 Data follows the order of accepted submissions, including dropped and rejected ones, with ``host_wd_tlast`` on each command's last beat. The block keeps ``host_wd_tready`` low while the next command's submission has not been accepted yet, while no 512-byte block of the staging buffer is free at a block boundary, and for one cycle when its write meets a buffer read in the same bank. It also falls while the last beat of a command cannot hand its local completion to the poster, whose queue of local completions is full while a completion at its head waits for a full CQ. The port has a two-beat input register, so ``host_wd_tready`` is a registered signal: when a beat needs a block and none is free, up to two beats of that block may already have been accepted, and they wait inside the block until a block is released. A command whose beat count differs from (NLB + 1) x 16 completes with status 0004h (data transfer error), is not forwarded, and its excess beats are drained up to ``tlast``. This status takes precedence over the fence status below. The data of dropped and rejected commands is accepted and discarded up to ``tlast``.
 
-When the last beat of a command that took a slot is accepted, the namespace's fence bit is read again. If the namespace has been fenced meanwhile, the command completes with status 4082h and is not forwarded. Otherwise a plain write completes with success status 0000h, and FUA writes and fused pairs wait for the target. A fused pair is judged at the last beat of its write half: if its namespace is fenced, or either half had a length mismatch, both halves complete with that status (0004h if either half had a length mismatch, else 4082h), compare first, and the pair is not forwarded.
+When the last beat of a command that took a slot is accepted, the namespace's fence bit is read again. If the namespace has been fenced meanwhile, the command completes with status 4082h and is not forwarded. Otherwise a plain write completes with success status 0000h, and FUA writes and fused pairs wait for the target. A fused pair is judged at the last beat of its write half, and each half on its own: 0004h for a length mismatch of that half, else 4082h if that half's namespace is fenced. A half that passes while the other fails completes with 0009h. When either half fails, both complete, compare first, and the pair is not forwarded. For example, in a pair with NLB = 1 (32 beats a half), a compare that carries 16 beats gives compare 0004h and write 0009h, and a write half that carries 16 beats gives compare 0009h and write 0004h. A fence on the namespace of both halves gives 4082h to both.
 
 Completions
 ~~~~~~~~~~~
@@ -177,7 +185,7 @@ Overlap guard. The LBA space of each namespace is divided into regions of 8 LBAs
 
 A unit taken before its namespace was fenced is sent. A command whose namespace is fenced when its unit is taken is not forwarded. A plain write is then released (the host has already seen success, and the fence reports the loss), and an FUA write or a fused pair completes with 4082h.
 
-Abort beat. A core reset can cut a capsule after its first beat. The first beat that the block offers after such a reset is then a single abort beat: ``tlast`` = 1, ``tuser`` = 10b, data zero. The transport engine discards the cut capsule and answers it once, as for any capsule.
+Abort beat. A core reset can cut a capsule after its first beat. The first beat that the block offers after a core reset is a single abort beat (``tlast`` = 1, ``tuser`` = 10b, data zero) exactly when a capsule is open at the port after the handshakes of edge k + 1 of that reset (see Resets), that is when its first header beat has been accepted and its last beat has not. Otherwise no abort beat is sent. The transport engine discards the cut capsule and answers it once, as for any capsule.
 
 Responses
 ~~~~~~~~~
@@ -304,7 +312,31 @@ ring reset alone                frames in the ring node are lost and ``ring_out_
                                 configuration to the core again when the reset ends
 =============================== ================================================================
 
-A power-on reset holds both resets asserted together for at least four ``ring_clk`` cycles. No port accepts a transfer while the logic behind it is in reset. Every ready and every output valid of a domain falls in the first cycle in which that domain's reset is asserted, and stays low while it is. After a core reset the host readies (``host_sq_tready``, ``host_wd_tready``, ``host_db_tready``) stay low until the core has loaded its configuration (bit 16 of STATUS), which it does within 100 ns of the end of the reset. ``fab_rx_tready`` rises in the first cycle after the core reset ends, and ``fab_tx_tvalid`` may rise then too, for an abort beat.
+A power-on reset holds both resets asserted together for at least four ``ring_clk`` cycles. No port accepts a transfer while the logic behind it is in reset. Each reset pin passes a two-flop synchronizer of its own domain for assertion as well as release, so a domain enters and leaves reset only at a rising edge of its clock, and its ports and all the logic behind them change at the same edge. The core domain (``clk``) holds every ``host_*`` and ``fab_*`` port, and the ring domain (``ring_clk``) the ``ring_*`` ports and the ring node's frame service.
+
+====================================== ========================================================
+Reset pin                              Effect, in rising edges of the domain's clock
+====================================== ========================================================
+falls between edges k - 1 and k        the first synchronizer stage takes it at edge k, the
+                                       second at edge k + 1
+handshake at edge k or k + 1           accepted and taken by the logic behind the port, the
+                                       state that a core reset keeps included (count of
+                                       unanswered capsules, open capsule, DROP_RSP), and a
+                                       response is checked against the epoch before the reset
+just after edge k + 1                  every ready and output valid of the domain is low, and
+                                       stays low while the reset is held
+edge k + 2                             the logic of the domain is reset
+rises between edges j - 1 and j        the domain leaves reset at edge j + 1
+just after edge j + 1                  ``fab_rx_tready`` rises, so the first response can be
+                                       accepted at edge j + 2, and ring frames taken from edge
+                                       j + 2 on are served and passed on
+just after edge j + 2, at the earliest ``fab_tx_tvalid`` may rise, with the abort beat first if
+                                       one is due
+====================================== ========================================================
+
+A port therefore closes at the second rising edge after its reset pin falls, and its domain leaves reset at the second rising edge after the pin rises. A pin that changes too close to an edge may be taken only at the next edge, and every figure then moves one edge later. In a simulation without delays, a pin that changes in the same time step just before edge k counts as changing between edges k - 1 and k. At power-on, with the pins low from the start, the readies and output valids are undefined until just after the second rising edge of their clock. A ring write frame is either served whole or not at all.
+
+After a core reset the host readies (``host_sq_tready``, ``host_wd_tready``, ``host_db_tready``) rise only once the core has loaded its configuration (bit 16 of STATUS), which it does within 100 ns of edge j + 1.
 
 After a core reset the front end must start again on a command boundary: it offers no write data of a command whose submission was offered before the reset, and it sends doorbells again for the SQ entries that it still wants processed, starting from head and tail 0. The transport engine keeps answering capsules sent before the reset, and those answers are dropped and counted.
 

@@ -79,7 +79,7 @@ Clock             Period         Notes
 both, ``shift``   10 ns          scan shift mode, both clocks at 100 MHz
 ================= ============== ====================================================
 
-Each reset is asynchronous at its pin and passes through a two-flop synchronizer in its own domain (``nwp_reset_sync``). Every other flop resets synchronously, so that every functional flop can become a scan flop. Each reset is also synchronized into the other domain, and state of the power-on class (configuration registers, fence bits, NS_REFUSED, the reset epoch, the count of unanswered capsules, the DROP counters) resets only while both resets are asserted. Every ready and output valid is gated by its domain's synchronized reset, whose assertion is asynchronous, so the ports close in the first cycle of reset.
+Each reset is asynchronous at its pin and passes a two-flop synchronizer in its own domain (``nwp_reset_sync``), which takes assertion as well as release at a rising clock edge. Every other flop resets synchronously, so that every functional flop can become a scan flop. The synchronizers' own flops have no reset and stay plain flops outside the scan chains. Each reset also reaches the other domain through a synchronizer that asserts at once and releases after two edges (``nwp_reset_cross``), so that an overlap of the two resets is seen in both domains however short one of them is. State of the power-on class (configuration registers, fence bits, NS_REFUSED, the reset epoch, the count of unanswered capsules, the open-capsule flag, the DROP counters) resets only while both resets are asserted. Every ready and output valid is gated by its domain's synchronized reset, and the records of each handshake are taken from the same reset, so a port and the logic behind it enter reset at the same edge and no handshake is seen by one side alone. A reset pin that falls between rising edges k - 1 and k of its clock closes every port of its domain just after edge k + 1 (the second rising edge after the pin falls), and the logic behind the ports takes every handshake up to edge k + 1. A pin that rises between edges j - 1 and j releases the domain at edge j + 1.
 
 Configuration crosses from the ring to the core by a four-phase request and acknowledge through ``nwp_sync``. The ring node loads a transfer copy of the whole configuration at the start of each handshake and the core captures it on a rising request only, so the captured word is always stable. Core status reaches the ring node as a snapshot taken by the same kind of handshake, running continuously, so a ring read never waits for the core. A handshake round trip is about two ring cycles plus two core cycles each way, under 100 ns.
 

@@ -72,7 +72,7 @@ module nwp #(
     .rst_n    (core_rst_n)
   );
 
-  nwp_reset_sync u_ring_reset_in_core (
+  nwp_reset_cross u_ring_reset_in_core (
     .clk      (clk),
     .arst_n   (ring_rst_n),
     .rst_n    (ring_rst_in_core_n)
@@ -84,7 +84,7 @@ module nwp #(
     .rst_n    (ring_rst_sync_n)
   );
 
-  nwp_reset_sync u_core_reset_in_ring (
+  nwp_reset_cross u_core_reset_in_ring (
     .clk      (ring_clk),
     .arst_n   (rst_n),
     .rst_n    (core_rst_in_ring_n)

@@ -532,14 +532,22 @@ module nwp_fabric
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      drop_rsp_q <= 1'b0;
     end else begin
       stage_valid <= rx_match;
+    end
+  end
+
+  // A response taken at the last edge before a core reset is still counted, so the drop flag is of
+  // the power-on class.
+  always_ff @(posedge clk) begin
+    if (!por_n) begin
+      drop_rsp_q <= 1'b0;
+    end else begin
       drop_rsp_q <= drop_pulse;
     end
   end
 
-  assign drop_rsp = drop_rsp_q && rst_n;
+  assign drop_rsp = drop_rsp_q;
 
   always_ff @(posedge clk) begin
     stage_slot <= lookup_slot;

@@ -80,6 +80,7 @@ module nwp_intake
     logic                first_half;
     logic                second_half;
     logic                invalid;
+    logic                bad_opcode;
     logic                too_long;
     logic                ns_hit;
     logic [NS_W-1:0]     nsidx;
@@ -183,6 +184,7 @@ module nwp_intake
   assign decoded.first_half = head.opcode == 8'h05 && head.fuse == 2'b01;
   assign decoded.second_half = head.fuse == 2'b10;
   assign decoded.invalid = head.fuse == 2'b11 || (decoded.is_write && head.fuse == 2'b01) || (!decoded.is_write && !decoded.first_half);
+  assign decoded.bad_opcode = !decoded.is_write && head.opcode != 8'h05;
   assign decoded.too_long = head.nlb > 16'd63;
   assign decoded.ns_hit = |ns_match;
   assign decoded.region = head.slba[8:3];
@@ -241,6 +243,8 @@ module nwp_intake
   logic                pair_open;
   logic [SLOT_W-1:0]   pair_slot;
   logic                partner_seen;
+  logic                first_failed;
+  logic [QID_W-1:0]    first_failed_queue;
 
   // output registers
   logic                order_valid_q;
@@ -275,6 +279,7 @@ module nwp_intake
   // rules, in the specification's order
   logic        rule_invalid;
   logic        rule_missing;
+  logic        rule_partner_failed;
   logic        rule_namespace;
   logic        rule_length;
   logic        reject;
@@ -287,19 +292,21 @@ module nwp_intake
 
   assign rule_invalid = current.invalid;
   assign rule_missing = current.second_half && !pair_open && !partner_seen;
+  assign rule_partner_failed = first_failed && current.queue == first_failed_queue && current.is_write;
   assign rule_namespace = !current.ns_hit;
   assign rule_length = current.too_long;
 
-  // The write half of an accepted pair passed its rules when its compare was resolved.
-  assign reject = !current.drop && !pair_open && (rule_invalid || rule_missing || rule_namespace || rule_length || fenced);
+  // The write half of an accepted pair passed its rules when its compare was resolved. A partner that
+  // failed there stays rejected, since the fence may have been cleared while it waited for record room.
+  assign reject = !current.drop && !pair_open && (rule_invalid || rule_missing || partner_seen || rule_namespace || rule_length || fenced);
   assign hold = !current.drop && !pair_open && !reject && current.first_half;
   assign take = !current.drop && !reject && !hold;
 
   always_comb begin
     if (rule_invalid) begin
-      reject_status = STATUS_INVALID_FIELD;
+      reject_status = current.bad_opcode ? STATUS_INVALID_OPCODE : STATUS_INVALID_FIELD;
     end else if (rule_missing) begin
-      reject_status = STATUS_MISSING_FUSED;
+      reject_status = rule_partner_failed ? STATUS_FUSED_FAILED : STATUS_MISSING_FUSED;
     end else if (rule_namespace) begin
       reject_status = STATUS_INVALID_NS;
     end else if (rule_length) begin
@@ -348,19 +355,30 @@ module nwp_intake
   assign drop_sq = rst_n && entry_fire && current.drop;
 
   // pairing state
+  // A first half rejected on its own leaves a mark for the next entry, which is its partner only if
+  // it comes next.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
       pair_open <= 1'b0;
       partner_seen <= 1'b0;
+      first_failed <= 1'b0;
     end else if (resolve_pair || resolve_orphan) begin
       held_valid <= 1'b0;
       pair_open <= resolve_pair;
       partner_seen <= resolve_orphan && partner;
+      first_failed <= 1'b0;
     end else if (entry_fire) begin
       held_valid <= hold;
       pair_open <= 1'b0;
       partner_seen <= 1'b0;
+      first_failed <= !current.drop && reject && current.first_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_fire) begin
+      first_failed_queue <= current.queue;
     end
   end
 
@@ -434,7 +452,7 @@ module nwp_intake
     if (error_room && held_valid) begin
       error_q.queue <= held.queue;
       error_q.cid <= held.cid;
-      error_q.status <= STATUS_MISSING_FUSED;
+      error_q.status <= partner ? STATUS_FUSED_FAILED : STATUS_MISSING_FUSED;
     end else if (error_room) begin
       error_q.queue <= current.queue;
       error_q.cid <= current.cid;

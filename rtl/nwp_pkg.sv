@@ -22,8 +22,10 @@ package nwp_pkg;
 
   // completion status field values, (DNR << 14) | (SCT << 8) | SC
   localparam logic [14:0] STATUS_SUCCESS = 15'h0000;
+  localparam logic [14:0] STATUS_INVALID_OPCODE = 15'h0001;
   localparam logic [14:0] STATUS_INVALID_FIELD = 15'h0002;
   localparam logic [14:0] STATUS_DATA_TRANSFER = 15'h0004;
+  localparam logic [14:0] STATUS_FUSED_FAILED = 15'h0009;
   localparam logic [14:0] STATUS_MISSING_FUSED = 15'h000A;
   localparam logic [14:0] STATUS_INVALID_NS = 15'h000B;
   localparam logic [14:0] STATUS_NS_FENCED = 15'h4082;

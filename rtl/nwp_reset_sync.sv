@@ -1,4 +1,6 @@
-// Reset synchronizer: asserts at once, releases after two clock edges
+// Reset synchronizer: asserts and releases at the second clock edge after the pin
+// The pin is taken at a clock edge both ways, so that every port and the logic behind it enter reset
+// at the same edge and no handshake is seen by one side alone.
 module nwp_reset_sync (
   input  logic clk,
   input  logic arst_n,
@@ -8,14 +10,9 @@ module nwp_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  always_ff @(posedge clk) begin
+    first_stage <= arst_n;
+    second_stage <= first_stage;
   end
 
   assign rst_n = second_stage;

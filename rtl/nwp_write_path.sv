@@ -280,6 +280,7 @@ module nwp_write_path
   logic               event_local;
   logic               event_error;
   logic [14:0]        event_status;
+  logic [14:0]        event_compare_status;
   logic [SLOT_W-1:0]  event_slot;
   logic [QID_W-1:0]   event_queue;
   logic [15:0]        event_cid;
@@ -289,6 +290,7 @@ module nwp_write_path
   logic               pair_fenced;
   logic               event_error_next;
   logic [14:0]        event_status_next;
+  logic [14:0]        compare_status_next;
   logic               compare_step;
   logic               local_push;
   completion_t        local_entry;
@@ -297,7 +299,24 @@ module nwp_write_path
   assign pair_length_bad = length_bad || (command.kind == KIND_FUSED_WRITE && held_length_bad);
   assign pair_fenced = fenced || (command.kind == KIND_FUSED_WRITE && fence[held_nsidx]);
   assign event_error_next = pair_length_bad || pair_fenced;
-  assign event_status_next = pair_length_bad ? STATUS_DATA_TRANSFER : STATUS_NS_FENCED;
+
+  // Each half of a pair is judged on its own, and a half that passes takes the other's failure.
+  always_comb begin
+    if (length_bad) begin
+      event_status_next = STATUS_DATA_TRANSFER;
+    end else if (fenced) begin
+      event_status_next = STATUS_NS_FENCED;
+    end else begin
+      event_status_next = STATUS_FUSED_FAILED;
+    end
+    if (held_length_bad) begin
+      compare_status_next = STATUS_DATA_TRANSFER;
+    end else if (fence[held_nsidx]) begin
+      compare_status_next = STATUS_NS_FENCED;
+    end else begin
+      compare_status_next = STATUS_FUSED_FAILED;
+    end
+  end
 
   // A fused pair takes two cycles here and may post two completions, so a new outcome is taken only
   // with two free local entries beyond the one that may be posted in this cycle.
@@ -323,6 +342,7 @@ module nwp_write_path
       event_local <= command.kind == KIND_PLAIN || event_error_next;
       event_error <= event_error_next;
       event_status <= event_error_next ? event_status_next : STATUS_SUCCESS;
+      event_compare_status <= event_error_next ? compare_status_next : STATUS_SUCCESS;
       event_slot <= command.slot;
       event_queue <= command.queue;
       event_cid <= command.cid;
@@ -342,7 +362,7 @@ module nwp_write_path
       local_entry.queue = event_queue;
       local_entry.cid = event_cid;
     end
-    local_entry.status = event_status;
+    local_entry.status = compare_step ? event_compare_status : event_status;
   end
 
   // done records

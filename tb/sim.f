@@ -1,5 +1,6 @@
 rtl/nwp_pkg.sv
 rtl/nwp_reset_sync.sv
+rtl/nwp_reset_cross.sv
 rtl/nwp_sync.sv
 rtl/nwp_clock_gate.sv
 rtl/nwp_sram_256x128.sv
