@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 85,000 cells
-cells = 170000
+# the planned size
+cells = 85000
 
 [limits]
 ir_drop_pct = 3
