@@ -372,21 +372,21 @@ ECO_PATCHES_eco1 := eco/eco1_bench.patch eco/eco1_rtl.patch
 ECO_PATCHES_eco2 := $(ECO_PATCHES_eco1) eco/eco2_bench.patch eco/eco2_rtl.patch
 ECO_START_eco1 := base
 
-# ECO 1 lands on the poster loop. Its reserve term gates the base's credit decision where that
-# decision leaves for its loads: lane 0's result (_09373_) with its buffered copy (net7855) and its
-# duplicate (net5746), lane 1's result (_09348_), and lane 1's pairing term (_08057_). Gated there,
-# the new compare runs beside the old one instead of ahead of it, and its cells are SLVT like the
-# loop's own. Left to choose freely, the patch moved loads onto weak new gates and missed by 100 ps.
-ECO_PATCH_ARGS_eco1 := --gate-in first --size-gates --new-cell-vt SL \
-	--point _09373_ --point net7855 --point net5746 --point _09348_ --point _08057_
+# The points below name nets of the current base layout, so they are found again whenever synthesis
+# renames them; those of release 1.0's layout are in this file at commit e058fa4.
+# ECO 1 lands on the poster loop. Its reserve term gates two terms of the base's credit check
+# (_06261_ and _09248_), the points that the patch's own search chose on this layout, ahead of every
+# gate that reads them. The new cells are SLVT like the loop's own. The base keeps the slack that
+# this costs, since the flow repairs the loop with a reserve (flow/settings.tcl).
+ECO_PATCH_ARGS_eco1 := --gate-in first --size-gates --new-cell-vt SL --point _06261_ --point _09248_
 ECO_START_eco2 := eco1
 
 # ECO 2's new registers sit behind ring frame decodes, which random patterns almost never hit, so
 # their cones are copied whole down to registers and ports. The CONTROL read-back takes the decode's
-# new function at the AND gate that joins it (u_ring._08055_), as the equivalence checker named it
-# against the resynthesized netlist (u_ring._06617_). Searched by sampling alone, both agreed with
-# every pattern and still differed on a write or read of CONTROL.
-ECO_PATCH_ARGS_eco2 := --no-constant-points --exact-cones --assign u_ring._08055_=u_ring._06617_
+# new function at one net (u_ring._07097_, which is u_ring._07221_ in the resynthesized netlist),
+# first named by the equivalence checker and found on later layouts by its function. Searched by
+# sampling alone, the patch agreed with every pattern and still differed on a write or read of CONTROL.
+ECO_PATCH_ARGS_eco2 := --no-constant-points --exact-cones --assign u_ring._07097_=u_ring._07221_
 ECO_LIBERTY = $(EQUIV_LIBERTY)
 
 revision_dir = $(if $(filter base,$(1)),$(FLOW_DIR),build/$(1))

@@ -14,7 +14,7 @@ set_thread_count $thread_count
 define_corners slow
 foreach file $liberty_files { read_liberty -corner slow $file }
 read_db $database
-read_constraints_after_tree
+read_constraints_after_tree 1
 
 # Sign-off's own extraction when it is given, else ours with the same rules
 if {[info exists env(LOOP_SPEF)] && $env(LOOP_SPEF) ne ""} {

@@ -5,6 +5,8 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 load_stage place
+# reported against the clock's own uncertainty, without the loop reserve that repair works to
+unset_clock_uncertainty -setup [loop_end_clock_pins]
 estimate_parasitics -placement
 
 set report $flow_dir/paths.rpt

@@ -135,6 +135,10 @@ set hold_buffer_percent 40
 # Hold repair alone may use the kit's delay cells, which the general bar on *xp* cells would
 # keep out. One of them replaces a chain of three to five BUFx2 ahead of an SRAM input.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# ECO 1 adds a reserve compare to the poster loop and spent 57 to 92 ps of its slack in two layouts,
+# so the loop's ends are repaired with this much more setup uncertainty than the clock's 30 ps until
+# the routes are laid.
+set loop_reserve 70
 # ECO stages on the routed design time with sign-off's own parasitics and the clock's 8 ps of hold
 # uncertainty, and pad only the ends that miss this margin.
 set eco_hold_margin 1
@@ -144,11 +148,28 @@ proc read_libraries {} {
   foreach file $::liberty_files { read_liberty $file }
 }
 
+# Clock pins of the poster loop's ends: the read selects, the poster's state and the CQ tail and phase
+# (bits 16:8) of every queue-state entry
+proc loop_end_clock_pins {} {
+  set ends [get_cells {u_qsf.lane_select* u_poster.*}]
+  foreach cell [get_cells u_qsf.g_entry*current*] {
+    if {[regexp {current\[([0-9]+)\]} [get_full_name $cell] -> bit] && $bit >= 8 && $bit <= 16} {
+      lappend ends $cell
+    }
+  }
+  return [get_pins -of_objects $ends -filter "is_clock == 1"]
+}
+
+proc keep_loop_reserve {} {
+  set_clock_uncertainty -setup [expr {30 + $::loop_reserve}] [loop_end_clock_pins]
+}
+
 proc load_stage {previous} {
   set_thread_count $::thread_count
   read_libraries
   read_db $::flow_dir/$previous.odb
   foreach file $::sdc_files { read_sdc $file }
+  keep_loop_reserve
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
 }
@@ -162,6 +183,7 @@ proc load_corners {previous} {
   foreach file $::liberty_files_fast { read_liberty -corner fast $file }
   read_db $::flow_dir/$previous.odb
   foreach file $::sdc_files { read_sdc $file }
+  keep_loop_reserve
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
@@ -175,6 +197,7 @@ proc read_constraints_after_tree {{routed 0}} {
   set_propagated_clock [all_clocks]
   if {!$routed} {
     set_clock_uncertainty -hold $::sram_hold_uncertainty [sram_clock_pins]
+    keep_loop_reserve
   }
 }
 
