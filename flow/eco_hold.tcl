@@ -47,6 +47,38 @@ global_route -start_incremental
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -max_buffer_percent 1
 set_dont_use $hold_delay_cells
+
+# port buffers
+# Setup repair can take out the buffer that buffer_ports put behind a functional input, which leaves
+# the port's net on a logic pin. Such a port gets a buffer again, beside its first load.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(host_|fab_|ring_in_)} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    lappend loads $iterm
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer "port_rebuffer_$rebuffered"]
+  set buffered [odb::dbNet_create $block "port_rebuffer_${rebuffered}_net"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "port buffers: $name gets [$buffer getName] ahead of [llength $loads] loads"
+  incr rebuffered
+}
+puts "port buffers: $rebuffered ports buffered again"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
