@@ -300,9 +300,36 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 0
      - SIGNOFF PASS for the base, ECO 1 and both ECOs in 2 h 44 min, each a release run
+   * - R30a
+     - mended RTL, every reset synchronizer asserting at a clock edge; ECO 1 on it
+     - routing
+     - +53.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 84,933 cells; ECO 1 stage -4.1 ps, +13.6 ps after repair with 140 cells
+   * - R30b
+     - cross-domain reset synchronizers asserting at once (review RR-1); ECO 1 on it
+     - routing
+     - +33.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - ECO 1 stage -48.8 ps on the lane 1 loop, not repaired; bench missed one DROP_RSP count
+   * - R30c
+     - DROP_RSP flag of the power-on class, poster loop repaired with a 70 ps reserve, port buffers restored
+     - sign-off
+     - +51.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 85,360 cells, loop +125.1 ps; ECO 1 stage +6.4 ps with 33 cells; whole sign-off running at landing, its 20 finished checks passed
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
 (R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
 ``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), ``r17_grid_straps.rst`` (R17),
-``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), ``r21_outline_and_findings.rst`` (R21), ``r22_eco1_first_stage.rst`` (R22), ``r23_eco_closure.rst`` (R23a, R23b), ``r24_release_attempt.rst`` (R24), ``r25_eco_signoff.rst`` (R25, R26), ``r27_release_attempt.rst`` (R27, R27b), ``r28_release_run.rst`` (R28), ``r29_release_run.rst`` (R29), ``mutant_survivors.rst`` for the mutants that survived the bench, and
+``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), ``r21_outline_and_findings.rst`` (R21), ``r22_eco1_first_stage.rst`` (R22), ``r23_eco_closure.rst`` (R23a, R23b), ``r24_release_attempt.rst`` (R24), ``r25_eco_signoff.rst`` (R25, R26), ``r27_release_attempt.rst`` (R27, R27b), ``r28_release_run.rst`` (R28), ``r29_release_run.rst`` (R29), ``r30_rtl_mend.rst`` (R30a to R30c), ``mutant_survivors.rst`` for the mutants that survived the bench, and
 ``checks_seen_failing.rst`` for the project's own checks.
