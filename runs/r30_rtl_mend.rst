@@ -111,8 +111,9 @@ running when this record was written. Every check that had finished passed::
     PASS  slack        42 of 42 items passed
     PASS  routing      6 of 6 items passed
     PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
 
-DRC, the timing audit of the constraints, the mutants and the gate simulation had not finished, so
+DRC, the timing audit of the constraints and the mutants had not finished, so
 the base is not yet signed off on the mended RTL. Sign-off's timing reports of that run:
 
 .. list-table::

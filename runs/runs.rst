@@ -326,7 +326,7 @@ layers' full capacity, and DRC is the router's count of violations.
      - +7.4
      - 0
      - 0
-     - 85,360 cells, loop +125.1 ps; ECO 1 stage +6.4 ps with 33 cells; whole sign-off running at landing, its 20 finished checks passed
+     - 85,360 cells, loop +125.1 ps; ECO 1 stage +6.4 ps with 33 cells; whole sign-off running at landing, its 21 finished checks passed
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
 (R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
