@@ -382,11 +382,13 @@ ECO_PATCH_ARGS_eco1 := --gate-in first --size-gates --new-cell-vt SL --point _06
 ECO_START_eco2 := eco1
 
 # ECO 2's new registers sit behind ring frame decodes, which random patterns almost never hit, so
-# their cones are copied whole down to registers and ports. The CONTROL read-back takes the decode's
-# new function at one net (u_ring._07097_, which is u_ring._07221_ in the resynthesized netlist),
-# first named by the equivalence checker and found on later layouts by its function. Searched by
-# sampling alone, the patch agreed with every pattern and still differed on a write or read of CONTROL.
-ECO_PATCH_ARGS_eco2 := --no-constant-points --exact-cones --assign u_ring._07097_=u_ring._07221_
+# their cones are copied whole down to registers and ports. For the same reason the read data's
+# bit 20, where CONTROL returns the new bit, takes its new function whole at the D pin of
+# u_ring.ring_out_data[20] (u_ring._07562_, u_ring._07223_ in the resynthesized netlist). A point one
+# gate earlier, on an input of the NAND that drives that pin, agreed with every random pattern and
+# still lost bit 20 of eight NSID entries on a read, because the two syntheses split the read mux's
+# terms differently between the NAND's inputs.
+ECO_PATCH_ARGS_eco2 := --no-constant-points --exact-cones --assign u_ring._07562_=u_ring._07223_
 ECO_LIBERTY = $(EQUIV_LIBERTY)
 
 revision_dir = $(if $(filter base,$(1)),$(FLOW_DIR),build/$(1))
@@ -395,6 +397,8 @@ revision_signoff = $(SIGNOFF_OUT)/$(if $(filter base,$(1)),nwp,nwp_$(1))
 define eco_revision
 STAMP_FILES_$(1)_tree = $$(ECO_PATCHES_$(1)) $$(shell find $$(ECO_TREE_FILES) -type f | sort)
 STAMP_FILES_$(1)_stage = flow/eco_change.tcl scripts/eco_patch.py scripts/spef_without $$(FLOW_COMMON)
+STAMP_FILES_$(1)_patch = scripts/eco_patch.py
+STAMP_EXTRA_$(1)_patch = $$(ECO_PATCH_ARGS_$(1))
 
 # the patched tree, and its design description with paths from the project's root
 build/$(1)/tree/design.json: $$(call stamp,$(1)_tree)
@@ -420,7 +424,7 @@ build/$(1)/start.v: $$(call revision_dir,$$(ECO_START_$(1)))/final.odb scripts/e
 	mkdir -p $$(@D)
 	DESIGN_DB=$$< NETLIST_FILE=$$@ $$(call layout_read,scripts/eco_netlist.tcl,build/$(1)/start_netlist.log)
 
-build/$(1)/patch.tcl: build/$(1)/start.v build/$(1)/synth/nwp.v $$(call revision_dir,$$(ECO_START_$(1)))/synth/nwp.v scripts/eco_patch.py
+build/$(1)/patch.tcl: build/$(1)/start.v build/$(1)/synth/nwp.v $$(call revision_dir,$$(ECO_START_$(1)))/synth/nwp.v $$(call stamp,$(1)_patch)
 	python3 scripts/eco_patch.py --routed build/$(1)/start.v --new build/$(1)/synth/nwp.v \
 		--old $$(call revision_dir,$$(ECO_START_$(1)))/synth/nwp.v \
 		$$(addprefix --liberty ,$$(ECO_LIBERTY)) --no-spares $$(ECO_PATCH_ARGS_$(1)) --prefix $(1)_ --tcl $$@ --report build/$(1)/patch.txt \
