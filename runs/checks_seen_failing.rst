@@ -47,6 +47,11 @@ inputs were copies under ``build/``, never committed.
    * - ``make equiv``
      - a copy with an AND2 of the queue-state file made an OR2
      - ``INCONCLUSIVE (exit 2)`` at the end of its 1,200 s budget, which fails the target
+   * - ``scripts/cone_compare.py``
+     - the first ECO 2 netlist on R30c, whose read-back point lost bit 20 of eight NSID entries, and
+       a register name that no netlist holds
+     - ``DIFFER u_ring.ring_out_data[20]`` with the leaves of a read of NSID 5, exit 1; ``no register
+       u_ring.nothing[3] with a D pin``, exit 2
    * - ``scripts/bench_verdict``
      - an empty log and a log cut short
      - ``holds no pass line``, exit 1
