@@ -298,3 +298,32 @@ mutants and coverage checks, whose bench is unchanged but for the counters that 
 fills. ``signoff run signoff/nwp.toml --only lock,design,bench`` passes on the tree with the
 changes, the bench with 16 of 16 items in 131 s. The ECO bench patches still apply, and
 ``make eco1-test`` and ``make eco2-test`` each pass 16 of 16 bench items, in 134 s and 154 s.
+
+Survivors of the ECO 1 revision
+-------------------------------
+
+Sign-off's draw on the ECO 1 revision's RTL (R31 and, before the mend, R26) caught 28 of 30 and
+17 of 20, within its bars. Besides 91, 98 and 103 above, two survivors lie in ECO 1's change to
+the poster's credit check, ``nwp_poster.sv`` in the patched tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Effect, read from the RTL and not simulated
+   * - 19
+     - ``!mask[i] || (a[i] ^ b[i] ^ carry[i]) == c[i]`` stuck at 1 in ``sum_equals``, in the logic of
+       ``cq_second_full``
+     - the second CQ entry is taken as full in some states where it is free, so a completion is held
+       back
+   * - 22
+     - ``cq_second_full[1]`` stuck at 1 in ``lane_same && cq_second_full[1]``
+     - lane 1 never posts on lane 0's queue in the same beat, so its completion goes a beat later
+
+Both hold a completion back, and no bench run of the ECO 1 revision checks the beat in which two
+completions of one queue go out. They have no better test yet. One needs a case in the ECO 1
+bench patch that posts a local and a remote completion of one queue in one beat with exactly
+two or three entries free, and expects both lanes in that beat. It was not written in this round,
+since a change to the patch rebuilds the ECO 1 revision and the one with both ECOs, and both
+whole sign-offs.
