@@ -23,11 +23,12 @@ keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 # (build/eco2/summary.txt)
 # The new flops' names hold brackets, which the layout writes escaped; each is listed both as written
 # and unescaped.
-except = ["u_ring.control[14]$_SDFFE_PP0P_", "u_ring.control_register[14]$_SDFFE_PP0P_",
-  "u_ring.transfer_control[14]$_DFFE_PP_", 'u_ring.control\[14\]$_SDFFE_PP0P_',
-  'u_ring.control_register\[14\]$_SDFFE_PP0P_', 'u_ring.transfer_control\[14\]$_DFFE_PP_', "rebuffer4090", "rebuffer4205", "u_intake._06329_",
-  "u_intake._06331_", "u_ring._14040_", "u_ring._14059_", "u_ring._14078_", "u_ring._14079_",
-  "u_ring._14084_", "u_ring._14093_", "u_ring._14094_", "u_ring._14245_"]
+except = ["u_ring.control[14]$_DFFE_PP_", "u_ring.control_register[14]$_DFFE_PP_",
+  "u_ring.transfer_control[14]$_DFFE_PP_", 'u_ring.control\[14\]$_DFFE_PP_',
+  'u_ring.control_register\[14\]$_DFFE_PP_', 'u_ring.transfer_control\[14\]$_DFFE_PP_',
+  "u_intake._06543_", "u_intake._06545_", "u_intake._06546_", "u_ring._12861_", "u_ring._12862_",
+  "u_ring._12863_", "u_ring._12864_", "u_ring._12911_", "u_ring._12912_", "u_ring._13284_",
+  "u_ring._13377_"]
 reason = "ECO 2 adds one CONTROL bit in the ring node, its held copy and the core's captured copy, each on a leaf of its own clock, and replaces the intake's kind terms and the CONTROL read-back, whose old gates drive nothing after it"
 
 # cells that the ECO adds or moves
