@@ -81,8 +81,38 @@ fix.
 The ECO patch points name nets of the base layout, and synthesis renamed them. ECO 1's points on
 R30c are the two nets that the patch's own search chose (``_06261_``, ``_09248_``). Points mapped by
 function from release 1.0's layout onto R30a, and from R30b's onto R30c, left endpoints that no
-chosen point could mend. ECO 2's CONTROL read-back
-net was found by matching the function of release 1.0's on random patterns.
+chosen point could mend. ECO 2's read-back point is described below.
+
+ECO 2's read-back point
+-----------------------
+
+ECO 2's first build on R30c took the CONTROL read-back at one input of the NAND2 that drives
+``u_ring.ring_out_data[20]`` (``u_ring._07097_``), a net found by matching the function of release
+1.0's point on random patterns. The patch's self-check passed on 8,192 random patterns, and the
+revision passed the bench's config, hold and reset runs as a gate netlist. The equivalence checker
+gave no answer, both at its 1,200 s budget and at 3,000 s in a run of its own::
+
+    ladder: budget-exhausted: 1 compare points are not decided: _34663_[20]@1
+    Verdict: INCONCLUSIVE (exit 2)
+
+``_34663_`` is ``u_ring.ring_out_data``. An exact comparison of that register's input cone, with the
+registers cut by name (``scripts/cone_compare.py``), showed a real difference::
+
+    DIFFER  u_ring.ring_out_data[20]: leaves at 1 in the difference: port_ring_id_0_, ...
+            port_ring_in_data_32_, port_ring_in_data_34_, port_ring_in_data_36_, ...
+            register_u_ring_shadow_nsid_180_, ...
+
+That is a read of NSID 5 with bit 20 set, which the patched netlist returned as 0. The new synthesis
+splits the read mux's terms between the NAND's two inputs differently from the base's, so the copied
+input carried bit 20 of eight NSID entries (0 to 6 and 14) that the other input lacked. No random
+pattern hits a read frame for this node, and no bench run writes an NSID with bit 20 set.
+
+The point is now the D net itself (``u_ring._07562_``, which is ``u_ring._07223_`` in the new
+netlist), whose whole cone the patch copies. The patch grew from 105 to 131 cells, and the stage now
+adds 140 cells and moves none. The stage's own timing is unchanged: +9.5 ps setup at SS and
++7.3 ps hold at FF. The equivalence checker then gave EQUIVALENT in 60 s, and
+``scripts/cone_compare.py`` shows all eight changed endpoints equal. The scan flush passes on 17
+chains and the four-state check passes.
 
 Port buffers
 ------------
@@ -102,25 +132,24 @@ violations, hold at FF +6.4 ps as before.
 R30c whole sign-off
 -------------------
 
-The second whole run of R30c (``signoff run signoff/nwp.toml --record -j 8``, from 22:51) was still
-running when this record was written. Every check that had finished passed::
+The second whole run of R30c was stopped with the session. A third, on the same build
+(``signoff run signoff/nwp.toml --record -j 8``, 2 h 6 min beside the ECO builds), gave::
 
-    PASS  equiv        6 of 6 items passed
-    PASS  bench        16 of 16 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        42 of 42 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  gatesim      24 of 24 items passed
+    PASS  slack        42 of 42 items passed, 1542 s
+    PASS  gatesim      24 of 24 items passed, 3999 s
+    PASS  drc          3 of 3 items passed, 5966 s
+            note: the deck ran on 188 of the die's 936 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 6059 s
+    PASS  sdc          21 of 21 items passed, 7466 s
+    SIGNOFF PASS nwp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-DRC, the timing audit of the constraints and the mutants had not finished, so
-the base is not yet signed off on the mended RTL. Sign-off's timing reports of that run:
+It wrote the base's rows of ``runs/signoff.csv``. Its figures against release 1.0's:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 (R21)
+     - Release 1.0 (R29)
      - R30c
    * - setup WNS ``func``, SS / TT / FF
      - +66.0 / +223.3 / +287.0 ps
@@ -134,9 +163,24 @@ the base is not yet signed off on the mended RTL. Sign-off's timing reports of t
    * - poster loop at SS, sign-off's SPEF (``make loop``)
      - +76.9 ps
      - +133.2 ps
+   * - clock slew at TT, port register skew
+     - 47.8 ps, 20.5 ps
+     - 42.5 ps, 18.0 ps
    * - static IR drop, VDD and VSS
      - 2.32%, 1.55%
      - 2.40%, 1.55%
+   * - power at TT, workload run
+     - 164.8 mW
+     - 164.6 mW
+   * - DRC markers outside the stock blocks' rules
+     - 0
+     - 0 (152,532 in the 17 stock rules)
+   * - mutants caught, all and control
+     - 96.7%, 85%
+     - 96.7%, 85%
+   * - line and branch coverage
+     - 100%, 99.3%
+     - 100%, 99.3%
    * - cells after synthesis
      - 84,912
      - 85,360
@@ -147,9 +191,45 @@ the base is not yet signed off on the mended RTL. Sign-off's timing reports of t
      - 264.0 to 313.2 ps, 49.2 ps
      - 254.9 to 305.6 ps, 50.7 ps
 
-On R30c the ECO 1 stage added 33 cells and moved none, and ends at +6.4 ps setup at SS and +7.3 ps
-hold at FF. Its final netlist is proved EQUIVALENT to the patched RTL, the scan flush passes on 17
-chains and the four-state check passes. ECO 1's whole sign-off has not run. The revision with both
-ECOs has not been built on R30c: its build was stopped so that the base's whole run had the machine.
-``signoff/pending`` lists both revisions and the release run.
+ECO whole sign-offs (R31, R32)
+------------------------------
 
+Each ECO revision of R30c ran its whole sign-off on the same build, one at a time after the
+base's (``signoff run signoff/nwp_eco1.toml --record -j 8``, then ``nwp_eco2.toml``).
+
+R31, ECO 1: SIGNOFF PASS with 29 checks in 93 minutes, the frozen check included (5 of 5 items).
+The stage added 33 cells and moved none. Setup in ``func`` is +13.9 / +208.9 / +284.1 ps at SS / TT
+/ FF, and hold +21.0 / +14.0 / +7.4 ps. The worst path at SS starts at the doorbell register
+``u_qsf.doorbell_queue[3]`` and runs through the new reserve compare (``eco1_46`` to ``eco1_52``)
+into ``u_qsf.lane_select[46]``. The loop as ``make loop`` reports it, from the lane selects, keeps
++31.5 ps with sign-off's SPEF. Mutants 28 of 30 and 17 of 20 were caught. Survivors 19 and 22 lie
+in ECO 1's credit check and have no better test yet (``runs/mutant_survivors.rst``).
+
+R32, both ECOs: the stage added 140 cells (3 flops) and moved none, with the read-back point above.
+28 of the 29 checks passed in 88 minutes, with setup in ``func`` at +13.9 / +205.1 / +266.5 ps at
+SS / TT / FF, hold +21.5 / +14.0 / +7.6 ps, 84,995 cells after synthesis and the poster loop at
++31.5 ps. The frozen check failed::
+
+    FAIL  frozen       3 of 6 items passed, 582 s
+            fail clock_tree: 2 changes: u_ring.control[14]$_DFFE_PP_ (added),
+                 u_ring.control_register[14]$_DFFE_PP_ (added)
+            fail placement: 11 changes: u_intake._06543_ (removed), ...
+            fail listed: 16 frozen.except names that match no change: ...
+    SIGNOFF FAIL nwp_eco2 (not signed off): 28 passed; failed: frozen
+
+Its list of allowed changes in ``signoff/nwp_eco2.toml`` still named release 1.0's new flops, whose
+names ended in ``$_SDFFE_PP0P_``, and the cells that its patch removed. The list now names this
+layout's three flops and the 11 cells in ``build/eco2/summary.txt``, and the frozen check alone
+(``signoff run signoff/nwp_eco2.toml --only frozen``) passes 6 of 6 items. The whole run has not
+been repeated, so the revision with both ECOs is not yet signed off on the mended RTL, and
+``signoff/pending`` lists it.
+
+Not checked
+-----------
+
+- The release run, ``make signoff`` from a fresh clone with the release bars, has not run on the
+  mended RTL. The three whole runs above ran with ordinary bars on one working tree's build.
+- The patch's own self-check draws random patterns and missed the read-back fault. The cone
+  comparison covered only the eight endpoints that ECO 2 changes, and the proof of equivalence
+  covers the rest.
+- Mutants 19 and 22 of both ECO revisions have no better test yet.

@@ -35,17 +35,17 @@ nwp_eco1,wire_length_um,1.23361e+06
 nwp_eco2,bench_local_latency_cycles,6
 nwp_eco2,bench_remote_latency_cycles,7
 nwp_eco2,bench_throughput_pct,98.5
-nwp_eco2,cell_area_um2,17882.2
+nwp_eco2,cell_area_um2,17825.5
 nwp_eco2,core_area_um2,87892.4
 nwp_eco2,die_area_um2,89958.4
-nwp_eco2,eco_cells,165
-nwp_eco2,excepted_endpoints,7164
+nwp_eco2,eco_cells,140
+nwp_eco2,excepted_endpoints,7156
 nwp_eco2,exceptions,10
-nwp_eco2,hold_slack_ns,0.004954
+nwp_eco2,hold_slack_ns,0.007602
 nwp_eco2,max_delays_ns,4.952
 nwp_eco2,period_ns,0.952
-nwp_eco2,power_mw,164.812
-nwp_eco2,setup_slack_ns,0.019426
-nwp_eco2,synth_cells,84836
-nwp_eco2,timed_endpoints,120362
-nwp_eco2,wire_length_um,1.21217e+06
+nwp_eco2,power_mw,164.681
+nwp_eco2,setup_slack_ns,0.013917
+nwp_eco2,synth_cells,84995
+nwp_eco2,timed_endpoints,120454
+nwp_eco2,wire_length_um,1.24011e+06
