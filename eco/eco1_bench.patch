@@ -1,6 +1,7 @@
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -66,7 +66,7 @@
+@@ -67,7 +67,7 @@
        "+test=config +seed=8",
        "+test=random +seed=9",
        "+test=random +seed=10",
@@ -170,7 +171,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
          wait_done(plain);
          wait_done(fua);
        end else begin
-@@ -2320,6 +2326,237 @@
+@@ -2320,6 +2326,243 @@
      ring_read(REG_ID, value);
    endtask
  
@@ -328,7 +329,8 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
 +
 +    // A local and a remote or error completion of queue 3 with 1, 2 and 3 free entries, the local
 +    // one arriving `offset` cycles after the other. With one free entry the other completion
-+    // takes it whatever the order, and both fit in one beat only with three.
++    // takes it whatever the order, and both fit in one beat only with three, where arrivals
++    // together must share it.
 +    offsets = '{-6, -1, 0, 1, 6};
 +    other_kinds = '{KIND_REMOTE, KIND_ERROR};
 +    same_beat = '{0, 0, 0, 0};
@@ -359,6 +361,11 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
 +                           local_command.name(), free_entries, -offsets[m], kind_name(other_kinds[o])));
 +          if (local_command.completed && other.completed && local_command.cq_cycle == other.cq_cycle)
 +            same_beat[free_entries]++;
++          if (free_entries == 3 && offsets[m] == 0 && local_command.completed && other.completed
++              && (local_command.cq_cycle != other.cq_cycle || other.cq_lane != 0))
++            fail($sformatf("%s completion of %s and local completion of %s arrived together on a CQ with 3 free entries and went out on lane %0d at cycle %0d and lane %0d at cycle %0d, expected one beat with the %s one on lane 0",
++                           kind_name(other_kinds[o]), other.name(), local_command.name(), other.cq_lane, other.cq_cycle,
++                           local_command.cq_lane, local_command.cq_cycle, kind_name(other_kinds[o])));
 +          credit_finish(3, commands, kinds);
 +        end
 +
@@ -408,7 +415,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
    // random mix of every command kind and answer, with back-pressure everywhere
    task automatic test_random();
      nwp_command list [$];
-@@ -2627,6 +2864,7 @@
+@@ -2627,6 +2870,7 @@
        "latency": watchdog_cycles = 40000;
        "random": watchdog_cycles = 100000;
        "slots": watchdog_cycles = 300000;
@@ -416,7 +423,7 @@ diff -ruN a/tb/nwp_tb.sv b/tb/nwp_tb.sv
        default: watchdog_cycles = 150000;
      endcase
      if (then_name != "")
-@@ -2644,6 +2882,7 @@
+@@ -2644,6 +2888,7 @@
        "random": test_random();
        "slots": test_slots();
        "duplicates": test_duplicates();

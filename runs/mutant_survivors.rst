@@ -321,9 +321,32 @@ the poster's credit check, ``nwp_poster.sv`` in the patched tree:
      - ``cq_second_full[1]`` stuck at 1 in ``lane_same && cq_second_full[1]``
      - lane 1 never posts on lane 0's queue in the same beat, so its completion goes a beat later
 
-Both hold a completion back, and no bench run of the ECO 1 revision checks the beat in which two
-completions of one queue go out. They have no better test yet. One needs a case in the ECO 1
-bench patch that posts a local and a remote completion of one queue in one beat with exactly
-two or three entries free, and expects both lanes in that beat. It was not written in this round,
-since a change to the patch rebuilds the ECO 1 revision and the one with both ECOs, and both
-whole sign-offs.
+Mutant 19 ignores bit 1 of that comparison for lane 1, so in a 4-entry CQ lane 1 sees one free
+entry whenever CQ tail and head have the same parity, the empty CQ included. Both mutants hold a
+completion back by one beat, and the poster then posts it on lane 0. The credit run counted the
+beats in which both completions of queue 3 went out together but did not check them, so a beat's
+delay passed.
+
+The credit run now checks the example of the interface specification (Late changes, ECO 1): with
+three free entries, a local completion and a remote or error completion of one queue that arrive
+together go out in one beat, the other one on lane 0 and the local one on lane 1. On the ECO 1
+tree with the new check, ``signoff run signoff/nwp_eco1.toml --only design,bench,mutants -j 3``
+passes, the bench 16 of 16 in 322 s and the mutants in 916 s. The draw is the same, and the credit
+run catches both::
+
+    19,all,caught,"test=credit,seed=12",...nwp_poster.sv:75: '!mask[i] || (a[i] ^ b[i] ^ carry[i]) == c[i]' stuck at 1 ...
+    22,all,caught,"test=credit,seed=12",...nwp_poster.sv:191: u_poster.cq_second_full[1] stuck at 1 ...
+
+Mutant 19's run fails with::
+
+    BENCH FAIL 1 error(s); first: cycle 11867 (11297.860 ns): remote completion of command 79 (queue 3, ...)
+        and local completion of command 78 (queue 3, ...) arrived together on a CQ with 3 free entries
+        and went out on lane 0 at cycle 11781 and lane 0 at cycle 11782, expected one beat with the
+        remote one on lane 0
+
+The ECO 1 draw now catches 30 of 30 and 17 of 20, and its survivors are 91, 98 and 103 above.
+On the tree with both ECOs, ``signoff run signoff/nwp_eco2.toml --only design,bench,mutants,coverage
+-j 3`` passes with the same result (bench 16 of 16, coverage 100% of lines and 99.3% of branches,
+mutants 30 of 30 and 17 of 20, 19 and 22 caught by the credit run). These runs changed the bench
+alone. The whole sign-offs of both revisions and the release run that the records name ran before
+this check was added.
