@@ -347,6 +347,5 @@ Mutant 19's run fails with::
 The ECO 1 draw now catches 30 of 30 and 17 of 20, and its survivors are 91, 98 and 103 above.
 On the tree with both ECOs, ``signoff run signoff/nwp_eco2.toml --only design,bench,mutants,coverage
 -j 3`` passes with the same result (bench 16 of 16, coverage 100% of lines and 99.3% of branches,
-mutants 30 of 30 and 17 of 20, 19 and 22 caught by the credit run). These runs changed the bench
-alone. The whole sign-offs of both revisions and the release run that the records name ran before
-this check was added.
+mutants 30 of 30 and 17 of 20, 19 and 22 caught by the credit run). The check is in the bench
+alone. The release run R33 ran at commit 3aed6bd, before it was added.

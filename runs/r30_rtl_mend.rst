@@ -227,9 +227,10 @@ been repeated, so the revision with both ECOs is not yet signed off on the mende
 Not checked
 -----------
 
-- The release run, ``make signoff`` from a fresh clone with the release bars, has not run on the
-  mended RTL. The three whole runs above ran with ordinary bars on one working tree's build.
+- The three whole runs above ran with ordinary bars on one working tree's build. The release run
+  of the mended RTL is R33 (``runs/r33_release_run.rst``).
 - The patch's own self-check draws random patterns and missed the read-back fault. The cone
   comparison covered only the eight endpoints that ECO 2 changes, and the proof of equivalence
   covers the rest.
-- Mutants 19 and 22 of both ECO revisions have no better test yet.
+- Mutants 19 and 22 of both ECO revisions had no better test. Commit ef83607 added one
+  (``runs/mutant_survivors.rst``).

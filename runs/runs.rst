@@ -345,9 +345,18 @@ layers' full capacity, and DRC is the router's count of violations.
      - 0
      - 0
      - 140 cells added, 0 moved; 28 checks passed, frozen failed on release 1.0's list of allowed changes, and passes alone with this layout's
+   * - R33
+     - release run at sign-off's release bars from a fresh clone of 3aed6bd, ``make signoff``
+     - sign-off
+     - +51.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - SIGNOFF PASS for the base, ECO 1 and both ECOs in 5 h 1 min, each a release run; DEFs equal R30c's, R31's and R32's
 
 Records: ``r1_first_synthesis.rst`` (R1, R2), ``r3_first_placement.rst`` (R3), ``r4_sizing.rst``
 (R4, R5), ``r6_clock_tree.rst`` (R6, R7), ``r8_routing.rst`` (R8 to R12), ``r13_partial_signoff.rst`` (R13), ``r14_hold_buffers.rst`` (R14),
 ``r15_first_whole_signoff.rst`` (R15), ``r16_whole_signoff.rst`` (R16), ``r17_grid_straps.rst`` (R17),
-``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), ``r21_outline_and_findings.rst`` (R21), ``r22_eco1_first_stage.rst`` (R22), ``r23_eco_closure.rst`` (R23a, R23b), ``r24_release_attempt.rst`` (R24), ``r25_eco_signoff.rst`` (R25, R26), ``r27_release_attempt.rst`` (R27, R27b), ``r28_release_run.rst`` (R28), ``r29_release_run.rst`` (R29), ``r30_rtl_mend.rst`` (R30a to R30c, R31, R32), ``mutant_survivors.rst`` for the mutants that survived the bench, and
+``r18_whole_signoff.rst`` (R18), ``r19_hold_eco_signoff.rst`` (R19), ``r20_pair_latency.rst`` (R20), ``r21_outline_and_findings.rst`` (R21), ``r22_eco1_first_stage.rst`` (R22), ``r23_eco_closure.rst`` (R23a, R23b), ``r24_release_attempt.rst`` (R24), ``r25_eco_signoff.rst`` (R25, R26), ``r27_release_attempt.rst`` (R27, R27b), ``r28_release_run.rst`` (R28), ``r29_release_run.rst`` (R29), ``r30_rtl_mend.rst`` (R30a to R30c, R31, R32), ``r33_release_run.rst`` (R33), ``mutant_survivors.rst`` for the mutants that survived the bench, and
 ``checks_seen_failing.rst`` for the project's own checks.
