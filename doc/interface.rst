@@ -179,7 +179,7 @@ Bits        Field
 15:12       zero
 =========== ================================================================
 
-Commands are forwarded in the order in which their data completed. The fabric unit takes a unit (a command, or both halves of a pair) from the head of the forwarding order while up to two units are ahead of it at the port. The fence and the overlap guard are checked when a unit is taken, and a resend goes ahead of every unit not yet taken. A resend does not wait on the overlap guard, because its regions are still busy on its own account. The two capsules of a fused pair are sent back to back, compare first.
+Commands are forwarded in the order in which their data completed. The fabric unit takes a unit (a command, or both halves of a pair) from the head of the forwarding order while at most two units taken before it have not yet offered their first beat at the port, so up to three taken units can go before a resend decided while they wait. The fence and the overlap guard are checked when a unit is taken, and a resend goes ahead of every unit not yet taken. A resend does not wait on the overlap guard, because its regions are still busy on its own account. The two capsules of a fused pair are sent back to back, compare first.
 
 Overlap guard. The LBA space of each namespace is divided into regions of 8 LBAs (4 KB), and regions are taken modulo 64. A capsule is held while any region that its LBA range touches is busy in its namespace. The regions of a capsule (of a pair, the write's range) become busy when its first header beat is accepted, and stay busy through its resends until its final response. A fence does not clear them, because a capsule of the fenced namespace can still be outstanding at the target. Aliasing modulo 64 can only delay a capsule. Sequential 4 KB writes never wait on each other.
 
@@ -229,7 +229,7 @@ fused pair   waits for both responses. Both path errors: the pair is resent whil
 
 The resend limit is RETRY_LIMIT in CONTROL. A path error is resent only while resends remain and the namespace is not fenced. Otherwise it is handled as after the last resend. A resend whose namespace is fenced when it is taken is dropped there like a new command. A resend reads the data again from the staging buffer. A transport engine that cannot tell whether the target ran a command must report a status with DNR set, so that a fused pair is never run twice.
 
-A fence set by a response is seen by every check made 16 or more cycles after the response's handshake. The intake checks when an entry leaves its four-entry queue, the last-beat check reads the fence bit within 4 cycles of the last beat's handshake, the fabric unit checks when it takes a unit, and a resend is decided within 10 cycles of its response.
+A fence set by a response is seen by every check made 16 or more cycles after the response's handshake. The intake checks when an entry leaves its four-entry queue, the fabric unit checks when it takes a unit, and a resend is decided within 10 cycles of its response. The last-beat check reads the fence bit within 4 cycles of the last beat's handshake. When that beat waits in the port's input register because the poster's queue of local completions is full, the check reads the bit later, but before the command completes or is forwarded.
 
 Reset epoch. The epoch advances by one at every core reset and is cleared only by a power-on reset (both resets asserted together). The block counts capsules whose first beat was accepted and whose response has not arrived, across core resets. After a core reset it forwards nothing new until that count is zero, so that a capsule sent before the reset can never overtake a later write to the same LBAs.
 
