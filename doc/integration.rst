@@ -119,7 +119,7 @@ Each driver is the weakest of the class that the plan assumes for that interface
 
 The outside figure is the input and output delay of the constraints, and the inside figure is what remains of the period after it and the 30 ps of setup uncertainty. Each host port is registered next to its pin, because the front end sits across the chip and leaves the block little of the period. The minimum delay is 0 on all ports. In ``shift`` the functional ports keep the same delays.
 
-The constraints count each budget from the mean clock arrival at the block's registers, not from the edge at the clock pin. Before the clock tree is built that is the ideal edge. Once the tree stands, the flow reads the constraints again, and each delay takes as its reference the register whose arrival lies nearest the mean at every corner. The chip's part of a path, from its launching register to the block pin or from the pin to its capturing register, must therefore fit the outside figure with the chip's clock edge taken at the block's mean register arrival. The port registers sit within 30 ps of that mean (20.5 ps at SS in run R21).
+The constraints count each budget from the mean clock arrival at the block's registers, not from the edge at the clock pin. Before the clock tree is built that is the ideal edge. Once the tree stands, the flow reads the constraints again, and each delay takes as its reference the register whose arrival lies nearest the mean at every corner. The chip's part of a path, from its launching register to the block pin or from the pin to its capturing register, must therefore fit the outside figure with the chip's clock edge taken at the block's mean register arrival. The port registers sit within 30 ps of that mean (18.0 ps at SS in the release run R33).
 
 Setup is timed at SS (0.63 V, 100 C) with maximum RC and hold at FF with minimum RC, with a 5% OCV derate early and late on cells and nets.
 
@@ -146,7 +146,7 @@ Sign-off assumes that the chip feeds both rails from a bump array over the block
 - the first bump centred 12.5 um from the block's south-west corner in x and y and carrying ``VDD``, with the rails alternating in a checkerboard from there
 - no bump over the notch, which belongs to the transport engine
 
-Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 ``VDD`` and 78 ``VSS`` source points. The chip joins a bump to the straps under it by V9 cuts from its Pad layer. The abstract LEF gives every M9 strap as a shape of the ``VDD`` or ``VSS`` pin and blocks M9 everywhere else over the L, 1 um clear of each strap, which is the wide-metal spacing. Nothing of the block lies on V9 or Pad, so a strap can be covered exactly from above. M1 to M8 are blocked over the whole L. The block's static drop limit is 3% on each rail. It is the block's share of the chip's budget and is counted from the bumps down. The drop up to the bumps belongs to the chip. The drop is computed on the simulated power of the workload with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro (67 mW for the 18 macros, an estimate). Sign-off's drop check on the final design (run R21) gives 2.32% on ``VDD`` (16.2 mV) and 1.55% on ``VSS``, with 164.8 mW at TT.
+Each bump feeds the block's M9 straps of its rail under its pad, which gives 74 ``VDD`` and 78 ``VSS`` source points. The chip joins a bump to the straps under it by V9 cuts from its Pad layer. The abstract LEF gives every M9 strap as a shape of the ``VDD`` or ``VSS`` pin and blocks M9 everywhere else over the L, 1 um clear of each strap, which is the wide-metal spacing. Nothing of the block lies on V9 or Pad, so a strap can be covered exactly from above. M1 to M8 are blocked over the whole L. The block's static drop limit is 3% on each rail. It is the block's share of the chip's budget and is counted from the bumps down. The drop up to the bumps belongs to the chip. The drop is computed on the simulated power of the workload with 4 mW added for each 256x128 macro and 1.5 mW for each 128x64 macro (67 mW for the 18 macros, an estimate). Sign-off's drop check on the final design (release run R33) gives 2.40% on ``VDD`` (16.8 mV) and 1.55% on ``VSS``, with 164.6 mW at TT.
 
 Routing over the block
 ----------------------
@@ -195,14 +195,14 @@ Three revisions of the block are built from one repository. The base is the froz
      - Standing
    * - base
      - none
-     - signed off (run R21)
+     - signed off (release run R33)
    * - ECO 1
      - a local completion leaves the last free CQ entry to remote and error completions
-     - awaits the customer's approval of the revised error flow; signed off (run R26)
+     - awaits the customer's approval of the revised error flow; signed off (release run R33)
    * - ECO 1 and ECO 2
      - CONTROL bit 20 (HOLD_REMOTE) holds every new plain write for remote completion
-     - for the next stepping; signed off (run R25)
+     - for the next stepping; signed off (release run R33)
 
 ``make eco1`` and ``make eco2`` build the revisions, and ``make eco2-handoff`` writes the views of the revision with both changes under ``build/eco2/handoff``. The views of a revision that is not signed off are for trial integration only.
 
-The base design is signed off. The whole sign-off run R21 on the final design gave SIGNOFF PASS, with setup slack of +66.0 ps at SS and hold slack of +5.0 ps at FF in both modes, the SRAM paths being estimates. The final design is the routed one after a clock leaf split (one buffer) and a hold ECO that found nothing to repair. No item of the base is open.
+All three revisions are signed off. The release run R33 gave SIGNOFF PASS on each, and the README gives their figures, for the base setup slack of +51.5 ps at SS in ``func`` and hold slack of +7.4 ps at FF in both modes, the SRAM paths being estimates. The base's final design is the routed one after a clock leaf split (one buffer) and a hold ECO that found nothing to repair and put back the buffers behind two inputs. No item of any revision is open.
