@@ -288,7 +288,7 @@ Address Name           Access Reset     Description
 
 QSIZE_LOG2 sets the size of every SQ and CQ to 2^QSIZE_LOG2 entries, from 4 to 256. Values below 2 are taken as 2 and above 8 as 8. RETRY_LIMIT is the number of resends allowed (0 to 7). SLOT_LIMIT is the most command slots one queue may hold, from 1 to 127. 0 is taken as 1. Reads of CONTROL return the value written, before the clamps. The reset value of CONTROL gives 256-entry queues, 3 resends and 56 slots a queue. Change QSIZE_LOG2 only while the block holds no commands, and then reset the core, so that every queue starts from head and tail 0 at the new size. The counters are 16 bits wide and stop at FFFFh.
 
-Reads return the core's values, copied into the ring node by a snapshot that runs continuously, so a read never waits for the core and returns a value at most 100 ns old. Writes to CONTROL, FENCE and NSID reach the core by a handshake within 100 ns. Writes from the ring and events in the core are therefore ordered only through that delay: for example a FENCE write that meets a new fence of the same namespace may clear it or not, and a read of NSID n just after a write may still return the old entry.
+Reads return the core's values, copied into the ring node by a snapshot that runs continuously, so a read never waits for the core and returns a value at most 100 ns old. A released command's slot is counted free at once, and its blocks return to the free list one a cycle, behind those of commands released before it. The count of free blocks can therefore reach 128 up to about 130 cycles after the count of free slots does. For example, the 116 blocks of a fused pair with NLB = 57 in both halves take 116 cycles. Writes to CONTROL, FENCE and NSID reach the core by a handshake within 100 ns. Writes from the ring and events in the core are therefore ordered only through that delay: for example a FENCE write that meets a new fence of the same namespace may clear it or not, and a read of NSID n just after a write may still return the old entry.
 
 A namespace table entry can be rewritten only while it is unused (0), or while its namespace is fenced and no command slot holds it. The core refuses any other change of a valid entry, keeps the old one, and sets bit n of NS_REFUSED. A write of an entry's own value is accepted. An accepted write of entry n clears that bit. A rewritten entry keeps its fence bit until a FENCE write clears it.
 

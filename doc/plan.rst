@@ -61,7 +61,7 @@ Throughput
 
 A 4 KB write is 128 data beats from the host and 2 header beats and 128 data beats to the fabric, so the fabric side can reach 128/130 = 98.5%. The writer and the reader each step one bank a beat, so after a collision they stay out of step, and a collision costs the writer one cycle at most once a capsule, which gives 128/129 = 99.2% on the host side. The target for both directions is 94%.
 
-The 64 KB buffer holds sixteen 4 KB writes. A block stays allocated from its first data beat until the target's final response, so full rate is kept while the round trip of a capsule, from its first beat to its response, stays under about 16 x 128 = 2,048 cycles (2 us). The largest transfer is 32 KB (64 blocks), half the buffer, so that a command always fits once completed ones are released.
+The 64 KB buffer holds sixteen 4 KB writes. A block stays allocated from its first data beat until its command's slot is released after the target's final response. The blocks of a released command then return to the free list one a cycle, far faster than data fills them (one block in 16 beats). Full rate is therefore kept while the round trip of a capsule, from its first beat to its response, stays under about 16 x 128 = 2,048 cycles (2 us). The largest transfer is 32 KB (64 blocks), half the buffer, so that a command always fits once completed ones are released.
 
 Overlap guard
 -------------
